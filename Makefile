@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)
 CONFIG = flow/config.tcl flow/libraries.tcl
 CONSTRAINTS = flow/constraints.tcl constraints/func.sdc constraints/shift.sdc constraints/scan_ports.tcl
 
-.PHONY: all synth floorplan scan pdn place cts route final gds picture early ci check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route final gds views signoff picture early ci check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 # A stage reruns when the checksum of its inputs changes. The stamp is rewritten only then,
@@ -59,8 +59,14 @@ $(B)/5_gpl.shift.log: $(B)/5_gpl.shift.inputs
 	MODE=shift DATABASE=$(B)/5_gpl.odb $(OPENROAD) flow/check_constraints.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
 	mv $@.new $@
 
+# scan stitching by location
+$(B)/5_stitch.inputs: flow/scan_stitch.tcl $(CONFIG) constraints/scan_ports.tcl $(B)/5_gpl.odb FORCE
+	$(stamp)
+$(B)/5_stitch.odb: $(B)/5_stitch.inputs
+	$(OPENROAD) flow/scan_stitch.tcl > $(B)/5_stitch.log 2>&1 || (tail -20 $(B)/5_stitch.log; exit 1)
+
 # detailed placement
-$(B)/6_dpl.inputs: flow/detail_place.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/5_gpl.odb FORCE
+$(B)/6_dpl.inputs: flow/detail_place.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/5_stitch.odb FORCE
 	$(stamp)
 $(B)/6_dpl.odb: $(B)/6_dpl.inputs
 	$(OPENROAD) flow/detail_place.tcl > $(B)/6_dpl.log 2>&1 || (tail -20 $(B)/6_dpl.log; exit 1)
@@ -103,6 +109,26 @@ route: $(B)/9_route.odb
 final: $(B)/9_final.odb
 gds: $(B)/9_final.gds
 
+# hand-off views: abstract, parasitics, Liberty for each corner in a session of its own, netlist and SDC
+V = $(B)/views
+VIEW_RUN = $(OPENROAD) flow/views.tcl
+$(V)/bluestem_pcc.lef: flow/views.tcl $(B)/9_final.odb
+	VIEW=lef $(VIEW_RUN) > $(B)/views.lef.log 2>&1 || (tail -20 $(B)/views.lef.log; exit 1)
+$(V)/bluestem_pcc.spef: flow/views.tcl $(B)/9_final.odb
+	VIEW=spef $(VIEW_RUN) > $(B)/views.spef.log 2>&1 || (tail -20 $(B)/views.spef.log; exit 1)
+$(V)/bluestem_pcc_%.lib: flow/views.tcl $(V)/bluestem_pcc.spef $(CONSTRAINTS)
+	VIEW=liberty CORNER=$* $(VIEW_RUN) > $(B)/views.$*.log 2>&1 || (tail -20 $(B)/views.$*.log; exit 1)
+$(V)/bluestem_pcc_%.sdc: flow/views.tcl $(B)/9_final.odb $(CONSTRAINTS)
+	VIEW=sdc MODE=$* $(VIEW_RUN) > $(B)/views.sdc.$*.log 2>&1 || (tail -20 $(B)/views.sdc.$*.log; exit 1)
+$(V)/bluestem_pcc.v: $(B)/9_final.odb
+	@mkdir -p $(V)
+	cp $(B)/9_final.v $@
+$(V)/bluestem_pcc.gds: $(B)/9_final.gds
+	@mkdir -p $(V)
+	cp $< $@
+views: $(V)/bluestem_pcc.gds $(V)/bluestem_pcc.lef $(V)/bluestem_pcc.spef $(V)/bluestem_pcc_slow.lib \
+	$(V)/bluestem_pcc_fast.lib $(V)/bluestem_pcc_typ.lib $(V)/bluestem_pcc.v $(V)/bluestem_pcc_func.sdc $(V)/bluestem_pcc_shift.sdc
+
 # layout picture
 $(B)/6_dpl.png: flow/picture.tcl flow/picture.py $(B)/6_dpl.odb
 	$(OPENROAD) flow/picture.tcl > $(B)/picture.log 2>&1 || (tail -20 $(B)/picture.log; exit 1)
@@ -133,6 +159,20 @@ check-floorplan-bad:
 	@grep -q "not MX" $(B)/check-floorplan-bad.log
 	@grep -q "side, not west" $(B)/check-floorplan-bad.log
 	@echo "floorplan check rejects the bad case"
+
+# the project's own checks, one file each under mk/. Each adds its target to OWN_CHECKS and the target
+# that shows it failing on a bad input to OWN_CHECKS_BAD.
+OWN_CHECKS :=
+OWN_CHECKS_BAD :=
+include $(sort $(wildcard mk/*.mk))
+
+# the whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks.
+# every part runs even after a failure, and any failure fails the target.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/bluestem_pcc.toml --out build/signoff || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(B)

@@ -67,6 +67,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set placement_repair_passes 200
 set setup_repair_iterations 100
 set hold_margin 0.05
 set repair_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold}

@@ -1,16 +1,22 @@
 source flow/libraries.tcl
 source flow/constraints.tcl
 source flow/reports.tcl
-read_db $build_dir/5_gpl.odb
+read_db $build_dir/5_stitch.odb
 read_checked_sdc constraints/func.sdc
+
+# setup repair on the placed netlist. repair_design builds the fanout trees from the smallest buffer,
+# which alone costs up to 2 ns on the wide nets of the datapath.
+set_wire_rc -signal -layer $wire_rc_layer
+set_wire_rc -clock -layer $clock_wire_rc_layer
+set_dont_use [get_lib_cells $repair_dont_use]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes $placement_repair_passes
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # placed timing, ideal clocks
-set_wire_rc -signal -layer $wire_rc_layer
-set_wire_rc -clock -layer $clock_wire_rc_layer
 estimate_parasitics -placement
 report_clock_paths clk_core 5 $build_dir/6_dpl.timing
 

@@ -35,6 +35,8 @@ module pcc_carrier_loop (
   // phase table values of the current slot
   logic signed [9:0]  rotate_cos;
   logic signed [9:0]  rotate_sin;
+  logic signed [9:0]  derotate_cos;
+  logic signed [9:0]  derotate_sin;
 
   // decision point
   logic signed [5:0]  quarter_re;
@@ -117,13 +119,22 @@ module pcc_carrier_loop (
     end
   end
 
+  // the derotator has copies of its own, to halve the load on the table registers
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (first_cycle) begin
+      derotate_cos <= pcc_pkg::cosine(loop_theta[15:8]);
+      derotate_sin <= pcc_pkg::sine(loop_theta[15:8]);
+    end
+  end
+
   // z and the table values are stable in cycle 1, the held sample and the point from cycle 3 to cycle 0,
   // so the product registers run freely and are read only in the cycle after
   always_ff @(posedge clk) begin
-    derotate_product[0] <= z_re * rotate_cos;
-    derotate_product[1] <= z_im * rotate_sin;
-    derotate_product[2] <= z_im * rotate_cos;
-    derotate_product[3] <= z_re * rotate_sin;
+    derotate_product[0] <= z_re * derotate_cos;
+    derotate_product[1] <= z_im * derotate_sin;
+    derotate_product[2] <= z_im * derotate_cos;
+    derotate_product[3] <= z_re * derotate_sin;
     rotate_product[0] <= held_re * rotate_cos;
     rotate_product[1] <= held_im * rotate_sin;
     rotate_product[2] <= held_im * rotate_cos;

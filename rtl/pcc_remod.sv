@@ -56,20 +56,51 @@ module pcc_remod
     end
   end
 
-  // latest decision as a quarter point, zero before the first decision of a run
+  // a product with a quarter point part is two shifted rows of the channel value, chosen by a
+  // control word that is decoded when the decision loads, so the row multiplexers start from registers
+  typedef struct packed {
+    logic       negative;
+    logic       fine_negative;
+    logic [2:0] magnitude;
+  } row_control_t;
+
+  function automatic row_control_t row_control(input logic signed [5:0] coefficient);
+    logic [4:0] size;
+    size = coefficient[5] ? 5'(-coefficient) : coefficient[4:0];
+    row_control.negative = coefficient[5];
+    row_control.magnitude = {size == 5'd26, size == 5'd19, size == 5'd7};
+    row_control.fine_negative = coefficient[5] ^ (size == 5'd7 || size == 5'd26);
+  endfunction
+
+  function automatic row_control_t control_re(input logic [3:0] index);
+    control_re = row_control(6'(point_re(index) >>> 2));
+  endfunction
+
+  function automatic row_control_t control_im(input logic [3:0] index);
+    control_im = row_control(6'(point_im(index) >>> 2));
+  endfunction
+
+  function automatic row_control_t control_minus_im(input logic [3:0] index);
+    control_minus_im = row_control(6'(-(point_im(index) >>> 2)));
+  endfunction
+
+  // latest decision, zero before the first decision of a run
   // one copy for each of the three products that use it, kept apart to limit the fanout
-  logic [2:0][5:0] decision_re;
-  logic [2:0][5:0] decision_im;
+  row_control_t [2:0] decision_re;
+  row_control_t [2:0] decision_im;
+  row_control_t [2:0] decision_minus_im;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (clear) begin
       decision_re <= '0;
       decision_im <= '0;
+      decision_minus_im <= '0;
     end else if (dec_load) begin
       for (int i = 0; i < 3; i++) begin
-        decision_re[i] <= 6'(point_re(dec_index) >>> 2);
-        decision_im[i] <= 6'(point_im(dec_index) >>> 2);
+        decision_re[i] <= control_re(dec_index);
+        decision_im[i] <= control_im(dec_index);
+        decision_minus_im[i] <= control_minus_im(dec_index);
       end
     end
   end
@@ -107,6 +138,16 @@ module pcc_remod
   logic signed [12:0] channel_0_im;
   logic signed [12:0] channel_1_re;
   logic signed [12:0] channel_1_im;
+  logic signed [1:0][14:0] rotated_triple_re;
+  logic signed [1:0][14:0] rotated_triple_im;
+  logic signed [14:0] triple_2_re;
+  logic signed [14:0] triple_2_im;
+  logic signed [14:0] triple_3_re;
+  logic signed [14:0] triple_3_im;
+  logic signed [14:0] triple_0_re;
+  logic signed [14:0] triple_0_im;
+  logic signed [14:0] triple_1_re;
+  logic signed [14:0] triple_1_im;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -140,6 +181,8 @@ module pcc_remod
     for (int i = 0; i < 2; i++) begin
       rotated_re[i] = 13'((23'($signed(product_re_cosine[i])) - 23'($signed(product_im_sine[i]))) >>> 9);
       rotated_im[i] = 13'((23'($signed(product_re_sine[i])) + 23'($signed(product_im_cosine[i]))) >>> 9);
+      rotated_triple_re[i] = 15'($signed(rotated_re[i])) + (15'($signed(rotated_re[i])) <<< 1);
+      rotated_triple_im[i] = 15'($signed(rotated_im[i])) + (15'($signed(rotated_im[i])) <<< 1);
     end
   end
 
@@ -149,65 +192,47 @@ module pcc_remod
       channel_2_im <= rotated_im[0];
       channel_3_re <= rotated_re[1];
       channel_3_im <= rotated_im[1];
+      triple_2_re <= rotated_triple_re[0];
+      triple_2_im <= rotated_triple_im[0];
+      triple_3_re <= rotated_triple_re[1];
+      triple_3_im <= rotated_triple_im[1];
     end
     if (phase[2]) begin
       channel_0_re <= rotated_re[0];
       channel_0_im <= rotated_im[0];
       channel_1_re <= rotated_re[1];
       channel_1_im <= rotated_im[1];
+      triple_0_re <= rotated_triple_re[0];
+      triple_0_im <= rotated_triple_im[0];
+      triple_1_re <= rotated_triple_re[1];
+      triple_1_im <= rotated_triple_im[1];
     end
   end
 
-  // a product with a quarter point part is two shifted rows of the channel value.
-  // negative rows are inverted and counted in ones, so no negation adder is needed.
+  // negative rows are inverted and counted in ones, so no negation adder is needed
   task automatic product_rows(
     input  logic signed [12:0] value,
-    input  logic signed [5:0]  coefficient,
+    input  logic signed [14:0] triple,
+    input  row_control_t       control,
     output logic [19:0]        large_row,
     output logic [19:0]        fine_row,
     output logic [1:0]         ones
   );
-    logic signed [19:0] single;
-    logic signed [19:0] triple;
-    logic negative;
-    logic fine_negative;
+    logic [19:0] single;
+    logic [19:0] triple_wide;
     single = 20'(value);
-    triple = single + (single <<< 1);
-    negative = coefficient[5];
-    case (negative ? 5'(-coefficient) : coefficient[4:0])
-      5'd7: begin
-        large_row = single <<< 3;
-        fine_row = single;
-        fine_negative = 1'b1;
-      end
-      5'd19: begin
-        large_row = single <<< 4;
-        fine_row = triple;
-        fine_negative = 1'b0;
-      end
-      5'd26: begin
-        large_row = single <<< 5;
-        fine_row = triple <<< 1;
-        fine_negative = 1'b1;
-      end
-      default: begin
-        large_row = '0;
-        fine_row = '0;
-        fine_negative = 1'b0;
-      end
-    endcase
-    fine_negative = fine_negative ^ negative;
-    large_row = negative ? ~large_row : large_row;
-    fine_row = fine_negative ? ~fine_row : fine_row;
-    ones = 2'(negative) + 2'(fine_negative);
+    triple_wide = 20'(triple);
+    large_row = ({20{control.magnitude[0]}} & (single << 3)) | ({20{control.magnitude[1]}} & (single << 4)) |
+                ({20{control.magnitude[2]}} & (single << 5));
+    fine_row = ({20{control.magnitude[0]}} & single) | ({20{control.magnitude[1]}} & triple_wide) |
+               ({20{control.magnitude[2]}} & (triple_wide << 1));
+    large_row = control.negative ? ~large_row : large_row;
+    fine_row = control.fine_negative ? ~fine_row : fine_row;
+    ones = 2'(control.negative) + 2'(control.fine_negative);
   endtask
 
   // previous decision terms, both samples at the end of slot cycle 3
   // the latest decision is d(n - 1) from slot cycle 1 of the slot that loads d(n).
-  logic signed [5:0] earlier_re;
-  logic signed [5:0] earlier_im;
-  logic signed [5:0] later_re;
-  logic signed [5:0] later_im;
   logic [1:0][19:0] earlier_large_re;
   logic [1:0][19:0] earlier_fine_re;
   logic [1:0][1:0] earlier_ones_re;
@@ -223,20 +248,15 @@ module pcc_remod
   logic signed [1:0][19:0] earlier_term_re;
   logic signed [1:0][19:0] earlier_term_im;
 
-  assign earlier_re = decision_re[0];
-  assign earlier_im = decision_im[0];
-  assign later_re = decision_re[1];
-  assign later_im = decision_im[1];
-
   always_comb begin
-    product_rows(channel_2_re, earlier_re, earlier_large_re[0], earlier_fine_re[0], earlier_ones_re[0]);
-    product_rows(channel_2_im, -earlier_im, earlier_large_re[1], earlier_fine_re[1], earlier_ones_re[1]);
-    product_rows(channel_2_re, earlier_im, earlier_large_im[0], earlier_fine_im[0], earlier_ones_im[0]);
-    product_rows(channel_2_im, earlier_re, earlier_large_im[1], earlier_fine_im[1], earlier_ones_im[1]);
-    product_rows(channel_3_re, later_re, later_large_re[0], later_fine_re[0], later_ones_re[0]);
-    product_rows(channel_3_im, -later_im, later_large_re[1], later_fine_re[1], later_ones_re[1]);
-    product_rows(channel_3_re, later_im, later_large_im[0], later_fine_im[0], later_ones_im[0]);
-    product_rows(channel_3_im, later_re, later_large_im[1], later_fine_im[1], later_ones_im[1]);
+    product_rows(channel_2_re, triple_2_re, decision_re[0], earlier_large_re[0], earlier_fine_re[0], earlier_ones_re[0]);
+    product_rows(channel_2_im, triple_2_im, decision_minus_im[0], earlier_large_re[1], earlier_fine_re[1], earlier_ones_re[1]);
+    product_rows(channel_2_re, triple_2_re, decision_im[0], earlier_large_im[0], earlier_fine_im[0], earlier_ones_im[0]);
+    product_rows(channel_2_im, triple_2_im, decision_re[0], earlier_large_im[1], earlier_fine_im[1], earlier_ones_im[1]);
+    product_rows(channel_3_re, triple_3_re, decision_re[1], later_large_re[0], later_fine_re[0], later_ones_re[0]);
+    product_rows(channel_3_im, triple_3_im, decision_minus_im[1], later_large_re[1], later_fine_re[1], later_ones_re[1]);
+    product_rows(channel_3_re, triple_3_re, decision_im[1], later_large_im[0], later_fine_im[0], later_ones_im[0]);
+    product_rows(channel_3_im, triple_3_im, decision_re[1], later_large_im[1], later_fine_im[1], later_ones_im[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -258,10 +278,9 @@ module pcc_remod
 
   // remodulated far-end signal, sample 0 in cycle 1 from the decision register and
   // sample 1 in cycle 2 from the latest decision, each with its own rows
-  logic signed [5:0] current_re;
-  logic signed [5:0] current_im;
-  logic signed [5:0] latest_re;
-  logic signed [5:0] latest_im;
+  row_control_t current_re;
+  row_control_t current_im;
+  row_control_t current_minus_im;
   logic [1:0][19:0] large_re;
   logic [1:0][19:0] fine_re;
   logic [1:0][1:0] ones_re;
@@ -283,24 +302,23 @@ module pcc_remod
   logic signed [16:0] far_end_1_re;
   logic signed [16:0] far_end_1_im;
 
-  assign current_re = 6'(point_re(dec_index) >>> 2);
-  assign current_im = 6'(point_im(dec_index) >>> 2);
-  assign latest_re = decision_re[2];
-  assign latest_im = decision_im[2];
+  assign current_re = control_re(dec_index);
+  assign current_im = control_im(dec_index);
+  assign current_minus_im = control_minus_im(dec_index);
 
   always_comb begin
-    product_rows(channel_0_re, current_re, large_re[0], fine_re[0], ones_re[0]);
-    product_rows(channel_0_im, -current_im, large_re[1], fine_re[1], ones_re[1]);
-    product_rows(channel_0_re, current_im, large_im[0], fine_im[0], ones_im[0]);
-    product_rows(channel_0_im, current_re, large_im[1], fine_im[1], ones_im[1]);
+    product_rows(channel_0_re, triple_0_re, current_re, large_re[0], fine_re[0], ones_re[0]);
+    product_rows(channel_0_im, triple_0_im, current_minus_im, large_re[1], fine_re[1], ones_re[1]);
+    product_rows(channel_0_re, triple_0_re, current_im, large_im[0], fine_im[0], ones_im[0]);
+    product_rows(channel_0_im, triple_0_im, current_re, large_im[1], fine_im[1], ones_im[1]);
     far_end_sum_re = earlier_term_re[0] + $signed(large_re[0]) + $signed(fine_re[0]) + $signed(large_re[1])
                      + $signed(fine_re[1]) + 20'(ones_re[0]) + 20'(ones_re[1]);
     far_end_sum_im = earlier_term_im[0] + $signed(large_im[0]) + $signed(fine_im[0]) + $signed(large_im[1])
                      + $signed(fine_im[1]) + 20'(ones_im[0]) + 20'(ones_im[1]);
-    product_rows(channel_1_re, latest_re, latest_large_re[0], latest_fine_re[0], latest_ones_re[0]);
-    product_rows(channel_1_im, -latest_im, latest_large_re[1], latest_fine_re[1], latest_ones_re[1]);
-    product_rows(channel_1_re, latest_im, latest_large_im[0], latest_fine_im[0], latest_ones_im[0]);
-    product_rows(channel_1_im, latest_re, latest_large_im[1], latest_fine_im[1], latest_ones_im[1]);
+    product_rows(channel_1_re, triple_1_re, decision_re[2], latest_large_re[0], latest_fine_re[0], latest_ones_re[0]);
+    product_rows(channel_1_im, triple_1_im, decision_minus_im[2], latest_large_re[1], latest_fine_re[1], latest_ones_re[1]);
+    product_rows(channel_1_re, triple_1_re, decision_im[2], latest_large_im[0], latest_fine_im[0], latest_ones_im[0]);
+    product_rows(channel_1_im, triple_1_im, decision_re[2], latest_large_im[1], latest_fine_im[1], latest_ones_im[1]);
     latest_sum_re = earlier_term_re[1] + $signed(latest_large_re[0]) + $signed(latest_fine_re[0])
                     + $signed(latest_large_re[1]) + $signed(latest_fine_re[1])
                     + 20'(latest_ones_re[0]) + 20'(latest_ones_re[1]);

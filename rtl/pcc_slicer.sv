@@ -39,9 +39,9 @@ module pcc_slicer (
   logic [19:0]        square_x;
   logic [19:0]        square_y;
   logic               outer;
-  logic [25:0]        scaled_y;
-  logic [25:0]        inner_bound;
-  logic [25:0]        outer_bound;
+  logic signed [21:0] ring_margin;
+  logic signed [26:0] inner_margin;
+  logic signed [26:0] outer_margin;
   logic [1:0]         sector;
   logic [3:0]         index;
 
@@ -84,17 +84,17 @@ module pcc_slicer (
     end
   end
 
-  // ring, with 10-bit squares since a part above 592 is outer in any case
+  // ring, with 10-bit squares since a part above 592 is outer in any case. each comparison is the sign
+  // of one sum, so synthesis builds a single adder tree for it.
   assign square_x = magnitude_x[9:0] * magnitude_x[9:0];
   assign square_y = magnitude_y[9:0] * magnitude_y[9:0];
-  assign outer = magnitude_x > RING_LIMIT || magnitude_y > RING_LIMIT ||
-                 {1'b0, square_x} + {1'b0, square_y} > RING_THRESHOLD;
+  assign ring_margin = 22'(RING_THRESHOLD) - 22'(square_x) - 22'(square_y);
+  assign outer = magnitude_x > RING_LIMIT || magnitude_y > RING_LIMIT || ring_margin[21];
 
   // outer sector against 1024 tan 30 and 1024 tan 60 degrees
-  assign scaled_y = {sector_y, 10'd0};
-  assign inner_bound = sector_x * 26'd591;
-  assign outer_bound = sector_x * 26'd1774;
-  assign sector = scaled_y < inner_bound ? 2'd0 : scaled_y < outer_bound ? 2'd1 : 2'd2;
+  assign inner_margin = 27'({sector_y, 10'd0}) - 27'(sector_x * 27'd591);
+  assign outer_margin = 27'({sector_y, 10'd0}) - 27'(sector_x * 27'd1774);
+  assign sector = inner_margin[26] ? 2'd0 : outer_margin[26] ? 2'd1 : 2'd2;
 
   always_comb begin
     case ({outer, negative_x, negative_y})

@@ -1,0 +1,39 @@
+source flow/config.tcl
+set_thread_count $thread_count
+source flow/constraints.tcl
+
+set view $::env(VIEW)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# one corner a session, so that a view never mixes the delays of two corners
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+foreach lib $libs($corner) { read_liberty $lib }
+read_db $build_dir/9_final.odb
+
+switch $view {
+    lef {
+        write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+    }
+    spef {
+        # the kit's extraction rules hold one corner
+        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+        write_spef $views_dir/$design_top.spef
+    }
+    liberty {
+        read_spef $views_dir/$design_top.spef
+        set ::clock_tree_built 1
+        read_checked_sdc constraints/func.sdc
+        set_propagated_clock [all_clocks]
+        write_timing_model -library_name ${design_top}_$corner $views_dir/${design_top}_$corner.lib
+    }
+    sdc {
+        set mode $::env(MODE)
+        set ::clock_tree_built 1
+        read_checked_sdc constraints/$mode.sdc
+        write_sdc -no_timestamp $views_dir/${design_top}_$mode.sdc
+    }
+    default {
+        error "unknown view $view"
+    }
+}
