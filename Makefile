@@ -153,11 +153,25 @@ check-floorplan: $(B)/3_scan.odb $(B)/6_dpl.odb
 check-floorplan-bad:
 	@mkdir -p $(B)
 	@if SCAN_DATABASE=tests/cases/bad_floorplan.def PLACED_DATABASE=tests/cases/bad_floorplan.def \
+		SCAN_CHAINS=tests/cases/bad_scan_chains.txt \
 		$(OPENROAD) tests/floorplan_check.tcl > $(B)/check-floorplan-bad.log 2>&1; then \
 		echo "floorplan check passed a bad floorplan"; exit 1; fi
 	@grep -q "die aspect" $(B)/check-floorplan-bad.log
 	@grep -q "not MX" $(B)/check-floorplan-bad.log
 	@grep -q "side, not west" $(B)/check-floorplan-bad.log
+	@grep -q "is not understood" $(B)/check-floorplan-bad.log
+	@grep -q "scan chains, not 16" $(B)/check-floorplan-bad.log
+	@grep -q "mixes domains" $(B)/check-floorplan-bad.log
+	@grep -q "has no scan bit 0 in the domain map" $(B)/check-floorplan-bad.log
+	@grep -q "holds 601 flops, more than 600" $(B)/check-floorplan-bad.log
+	@grep -q "not balanced" $(B)/check-floorplan-bad.log
+	@grep -q "ends on the first synchronizer stage" $(B)/check-floorplan-bad.log
+	@grep -q "not its second stage" $(B)/check-floorplan-bad.log
+	@grep -q "is in no chain" $(B)/check-floorplan-bad.log
+	@grep -q "is listed in chains" $(B)/check-floorplan-bad.log
+	@grep -q "clocked from 'lane_i_clk', not from the core clock" $(B)/check-floorplan-bad.log
+	@grep -q "SCD of ack_crossing.q is driven by nothing" $(B)/check-floorplan-bad.log
+	@grep -q "scan_out.4. is driven by nothing" $(B)/check-floorplan-bad.log
 	@echo "floorplan check rejects the bad case"
 
 # the project's own checks, one file each under mk/. Each adds its target to OWN_CHECKS and the target

@@ -48,7 +48,10 @@ repair_timing -setup -max_iterations $setup_repair_iterations
 
 # delay cells for hold only
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
+# scan_en free, so that the shift links from each Q to the next SCD get hold repair as well
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,6 +10,8 @@ set_wire_rc -signal -layer $wire_rc_layer
 set_wire_rc -clock -layer $clock_wire_rc_layer
 set_dont_use [get_lib_cells $repair_dont_use]
 estimate_parasitics -placement
+# the chain links add a load to flop outputs that were at the fanout limit
+repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes $placement_repair_passes
 
 detailed_placement

@@ -64,6 +64,39 @@ otherwise. Records of the runs that decided something are beside this table.
      - not run
      - not run
      - trial-synthesis.rst
+   * - trial-4
+     - 705d64a, 12 taps
+     - detailed placement, setup repair
+     - 81,047
+     - 1,282,345
+     - -0.104
+     - -0.560
+     - not run
+     - not run
+     - not run
+     - trial-4.rst
+   * - trial-4 cts
+     - as trial-4, buffer distance 100 um
+     - clock tree and repair
+     - 81,047
+     - not measured
+     - -0.204
+     - -2.560
+     - +0.043 (fast)
+     - not run
+     - not run
+     - trial-4.rst
+   * - trial-4 grt
+     - as trial-4 cts
+     - global route and antenna repair
+     - 81,047
+     - not measured
+     - -0.779
+     - -176.7
+     - -0.018 (fast)
+     - 0
+     - not run
+     - trial-4.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

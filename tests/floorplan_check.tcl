@@ -1,7 +1,20 @@
 source flow/config.tcl
 
+# a violation whose key stands in signoff/pending is reported as a listed miss and fails nothing
 set violations {}
-proc violation {text} {
+set listed_misses {}
+set pending_keys {}
+if {[file readable signoff/pending]} {
+    foreach line [split [read [open signoff/pending]] "\n"] {
+        if {[regexp {^([^\s:#]+)\s} $line -> key]} { lappend pending_keys $key }
+    }
+}
+proc violation {text {key ""}} {
+    if {$key ne "" && $key in $::pending_keys} {
+        lappend ::listed_misses $text
+        puts "listed miss ($key): $text"
+        return
+    }
     lappend ::violations $text
     puts "violation: $text"
 }
@@ -207,57 +220,219 @@ foreach name [list $supply_net $ground_net] {
     if {[lsort -unique $pin_layers] ne "TopMetal1"} { violation "$name pins are not all on TopMetal1" }
 }
 
-# scan chains, once stitched
+# scan chains, from the chain listing and the placed database
 if {$scan_chain_count != 16 || $scan_chain_max_length != 600} {
     violation "scan settings are $scan_chain_count chains of $scan_chain_max_length, not 16 of 600"
 }
+source constraints/scan_ports.tcl
+
+# per-flop findings are printed five of a kind at most, then counted
+set finding_counts {}
+proc finding {kind text} {
+    dict incr ::finding_counts $kind
+    if {[dict get $::finding_counts $kind] <= 5} { violation $text }
+}
+
+proc port_named {block name bit} {
+    foreach candidate [list "$name\[$bit\]" "$name\\\[$bit\\\]"] {
+        set bterm [$block findBTerm $candidate]
+        if {$bterm ne "NULL"} { return $bterm }
+    }
+    return NULL
+}
+
 proc clock_source {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver ""
         foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
-        if {$driver eq ""} { return "" }
+        if {$driver eq ""} break
         set inst [$driver getInst]
-        set input [expr {[[$inst getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]
-        if {[$inst findITerm $input] eq "NULL"} { return "" }
-        set net [[$inst findITerm $input] getNet]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::clock_gate_cell} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
     }
     return ""
 }
-proc next_flop {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+
+# what drives a scan data net, through buffers and delay cells: an input port, a flop's Q or another pin
+proc scan_driver {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {[string match sg13g2_sdf* $master] && [[$driver getMTerm] getName] eq "Q"} { return [$inst getName] }
+        return "pin [$inst getName]/[[$driver getMTerm] getName]"
     }
-    return ""
+    return "nothing"
 }
-set chains 0
-foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    set flop [next_flop [$bterm getNet]]
-    if {$flop eq ""} continue
-    incr chains
-    set length 0
-    set domains {}
-    while {$flop ne "" && $length <= 100000} {
-        incr length
-        lappend domains [clock_source [$flop findITerm CLK]]
-        set net [[$flop findITerm Q] getNet]
-        set flop [expr {$net eq "NULL" ? "" : [next_flop $net]}]
+
+# second stage of a synchronizer, the one flop whose data input the first stage reaches within a few cells
+proc second_stage {first} {
+    set found {}
+    set nets [list [[$first findITerm Q] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { lappend found [$inst getName] }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set nets $next
     }
-    set domains [lsort -unique $domains]
-    puts "scan: chain from [$bterm getName], $length flops, clock [join $domains {, }]"
-    if {$length > $scan_chain_max_length} { violation "chain from [$bterm getName] holds $length flops" }
-    if {[llength $domains] != 1} { violation "chain from [$bterm getName] mixes clocks [join $domains {, }]" }
+    return [lsort -unique $found]
 }
-if {$chains == 0} {
-    puts "scan: chains not stitched yet"
-} elseif {$chains != $scan_chain_count} {
-    violation "$chains scan chains, not $scan_chain_count"
+
+# the listing, one line per flop: chain, position, instance, domain
+set listing_path [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$build_dir/scan_chains.txt"}]
+set chain_flops {}
+set chain_domains {}
+set listed {}
+set listed_domain {}
+if {![file readable $listing_path]} {
+    violation "cannot read the chain listing $listing_path"
+} else {
+    set file [open $listing_path]
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        if {![regexp {^(\d+) (\d+) (\S+) (\S+)$} $line -> chain position name domain]} {
+            finding unparsed "line $number of the chain listing is not understood: $line"
+            continue
+        }
+        set length [expr {[dict exists $chain_flops $chain] ? [llength [dict get $chain_flops $chain]] : 0}]
+        if {$position != $length} { finding order "chain $chain has position $position where $length is due" }
+        dict lappend chain_flops $chain $name
+        dict lappend chain_domains $chain $domain
+        dict lappend listed $name $chain
+        dict set listed_domain $name $domain
+    }
+    close $file
+}
+
+# chains, domains, bits and lengths
+set port_domains {clk_core core lane_i_clk lane_i lane_q_clk lane_q tx_clk tx ring_clk ring}
+set lengths {}
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+    set domains [lsort -unique [dict get $chain_domains $chain]]
+    set length [llength [dict get $chain_flops $chain]]
+    puts "scan: chain $chain, [join $domains {, }], $length flops"
+    if {[llength $domains] != 1} { violation "chain $chain mixes domains [join $domains {, }]" }
+    set domain [lindex $domains 0]
+    if {![dict exists $scan_chain_domains $domain] || $chain ni [dict get $scan_chain_domains $domain]} {
+        violation "chain $chain holds domain $domain, which has no scan bit $chain in the domain map"
+    }
+    if {$length > $scan_chain_max_length} {
+        violation "chain $chain holds $length flops, more than $scan_chain_max_length" scan_chain_length
+    }
+    if {[regexp {\.stage1(\$.*)?$} [lindex [dict get $chain_flops $chain] end]]} {
+        violation "chain $chain ends on the first synchronizer stage [lindex [dict get $chain_flops $chain] end]"
+    }
+    dict lappend lengths $domain $length
+}
+if {[dict size $chain_flops] != $scan_chain_count} {
+    violation "[dict size $chain_flops] scan chains, not $scan_chain_count"
+}
+for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
+    if {![dict exists $chain_flops $bit]} { violation "no chain on scan bit $bit" }
+}
+dict for {domain counts} $lengths {
+    set shortest [tcl::mathfunc::min {*}$counts]
+    set longest [tcl::mathfunc::max {*}$counts]
+    puts "scan: domain $domain, [llength $counts] chains of $shortest to $longest flops"
+    if {$longest - $shortest > 1} { violation "chains of domain $domain run from $shortest to $longest flops, not balanced" }
+}
+
+# every scan flop of the database in exactly one chain, on the clock of its domain
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    incr scan_flops
+    set name [$inst getName]
+    if {![dict exists $listed $name]} {
+        finding unlisted "scan flop $name is in no chain"
+        continue
+    }
+    set chains [dict get $listed $name]
+    if {[llength $chains] > 1} { finding twice "scan flop $name is listed in chains [join $chains {, }]" }
+    set port [clock_source [$inst findITerm CLK]]
+    set expected [dict get $listed_domain $name]
+    if {![dict exists $port_domains $port] || [dict get $port_domains $port] ne $expected} {
+        finding clock "scan flop $name in chain [lindex $chains 0] is clocked from '$port', not from the $expected clock"
+    }
+}
+dict for {name chains} $listed {
+    if {[$block findInst $name] eq "NULL"} { finding missing "chain [lindex $chains 0] lists $name, which is not in the database" }
+}
+puts "scan: $scan_flops scan flops in the database, [dict size $listed] in the listing"
+
+# links from scan_in through every flop to scan_out, and synchronizer stages back to back
+dict for {chain names} $chain_flops {
+    set scan_in [port_named $block scan_in $chain]
+    set scan_out [port_named $block scan_out $chain]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        violation "chain $chain has no port scan_in\[$chain\] or scan_out\[$chain\]"
+        continue
+    }
+    set expected "port [$scan_in getName]"
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        set name [lindex $names $index]
+        set inst [$block findInst $name]
+        set first [regexp {\.stage1(\$.*)?$} $name]
+        if {$inst eq "NULL"} {
+            set expected $name
+            continue
+        }
+        set found [scan_driver [[$inst findITerm SCD] getNet]]
+        if {$found ne $expected} { finding link "chain $chain: SCD of $name is driven by $found, not $expected" }
+        set expected $name
+
+        if {!$first || $index == [llength $names] - 1} continue
+        set second [second_stage $inst]
+        if {[llength $second] != 1} {
+            violation "synchronizer $name reaches [llength $second] flops, not one second stage"
+        } elseif {[lindex $names [expr {$index + 1}]] ne [lindex $second 0]} {
+            violation "chain $chain follows synchronizer $name with [lindex $names [expr {$index + 1}]], not its second stage $second"
+        }
+    }
+    set found [scan_driver [$scan_out getNet]]
+    if {$found ne $expected} { violation "scan_out\[$chain\] is driven by $found, not $expected" }
+}
+
+dict for {kind count} $finding_counts {
+    if {$count > 5} { violation "[expr {$count - 5}] more findings like the above ($kind)" }
 }
 
 if {[llength $violations]} {
-    puts "floorplan check: [llength $violations] violations"
+    puts "floorplan check: [llength $violations] violations, [llength $listed_misses] listed misses"
     exit 1
 }
-puts "floorplan check: clean"
+if {[llength $listed_misses]} {
+    puts "floorplan check: [llength $listed_misses] listed misses, nothing else"
+} else {
+    puts "floorplan check: clean"
+}

@@ -1,0 +1,222 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = 16;
+  localparam int WINDOW = 64;
+  localparam real PERIOD = 40.0;
+
+  logic test_clock = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  always #(PERIOD / 2) test_clock = ~test_clock;
+
+  // every clock port on the test clock, resets released, functional inputs low
+  bluestem_pcc dut (
+    .clk_core(test_clock),
+    .lane_i_clk(test_clock),
+    .lane_q_clk(test_clock),
+    .tx_clk(test_clock),
+    .ring_clk(test_clock),
+    .rst_core_n(1'b1),
+    .rst_lane_i_n(1'b1),
+    .rst_lane_q_n(1'b1),
+    .rst_tx_n(1'b1),
+    .rst_ring_n(1'b1),
+    .scan_en(1'b1),
+    .\scan_in[0] (scan_in[0]),
+    .\scan_in[1] (scan_in[1]),
+    .\scan_in[2] (scan_in[2]),
+    .\scan_in[3] (scan_in[3]),
+    .\scan_in[4] (scan_in[4]),
+    .\scan_in[5] (scan_in[5]),
+    .\scan_in[6] (scan_in[6]),
+    .\scan_in[7] (scan_in[7]),
+    .\scan_in[8] (scan_in[8]),
+    .\scan_in[9] (scan_in[9]),
+    .\scan_in[10] (scan_in[10]),
+    .\scan_in[11] (scan_in[11]),
+    .\scan_in[12] (scan_in[12]),
+    .\scan_in[13] (scan_in[13]),
+    .\scan_in[14] (scan_in[14]),
+    .\scan_in[15] (scan_in[15]),
+    .\scan_out[0] (scan_out[0]),
+    .\scan_out[1] (scan_out[1]),
+    .\scan_out[2] (scan_out[2]),
+    .\scan_out[3] (scan_out[3]),
+    .\scan_out[4] (scan_out[4]),
+    .\scan_out[5] (scan_out[5]),
+    .\scan_out[6] (scan_out[6]),
+    .\scan_out[7] (scan_out[7]),
+    .\scan_out[8] (scan_out[8]),
+    .\scan_out[9] (scan_out[9]),
+    .\scan_out[10] (scan_out[10]),
+    .\scan_out[11] (scan_out[11]),
+    .\scan_out[12] (scan_out[12]),
+    .\scan_out[13] (scan_out[13]),
+    .\scan_out[14] (scan_out[14]),
+    .\scan_out[15] (scan_out[15]),
+    .\lane_i_data[0] (1'b0),
+    .\lane_i_data[1] (1'b0),
+    .\lane_i_data[2] (1'b0),
+    .\lane_i_data[3] (1'b0),
+    .\lane_i_data[4] (1'b0),
+    .\lane_i_data[5] (1'b0),
+    .\lane_i_data[6] (1'b0),
+    .\lane_i_data[7] (1'b0),
+    .\lane_i_data[8] (1'b0),
+    .\lane_i_data[9] (1'b0),
+    .\lane_i_data[10] (1'b0),
+    .\lane_i_data[11] (1'b0),
+    .lane_i_marker(1'b0),
+    .\lane_q_data[0] (1'b0),
+    .\lane_q_data[1] (1'b0),
+    .\lane_q_data[2] (1'b0),
+    .\lane_q_data[3] (1'b0),
+    .\lane_q_data[4] (1'b0),
+    .\lane_q_data[5] (1'b0),
+    .\lane_q_data[6] (1'b0),
+    .\lane_q_data[7] (1'b0),
+    .\lane_q_data[8] (1'b0),
+    .\lane_q_data[9] (1'b0),
+    .\lane_q_data[10] (1'b0),
+    .\lane_q_data[11] (1'b0),
+    .lane_q_marker(1'b0),
+    .\tx_symbol[0] (1'b0),
+    .\tx_symbol[1] (1'b0),
+    .\tx_symbol[2] (1'b0),
+    .\tx_symbol[3] (1'b0),
+    .tx_marker(1'b0),
+    .tx_valid(1'b0),
+    .dec_ready(1'b0),
+    .\ring_in_data[0] (1'b0),
+    .\ring_in_data[1] (1'b0),
+    .\ring_in_data[2] (1'b0),
+    .\ring_in_data[3] (1'b0),
+    .\ring_in_data[4] (1'b0),
+    .\ring_in_data[5] (1'b0),
+    .\ring_in_data[6] (1'b0),
+    .\ring_in_data[7] (1'b0),
+    .ring_in_frame(1'b0)
+  );
+
+  int length [CHAINS];
+  int flops;
+  int longest;
+
+  // chain lengths from the chain listing, one line per flop
+  task automatic read_listing(input string path);
+    int file;
+    int chain;
+    int position;
+    int fields;
+    string name;
+    string domain;
+    string line;
+
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "scan shift: cannot read %s", path);
+    while ($fgets(line, file)) begin
+      fields = $sscanf(line, "%d %d %s %s", chain, position, name, domain);
+      if (fields != 4 || chain < 0 || chain >= CHAINS || position != length[chain]) begin
+        $fatal(1, "scan shift: line out of place in %s: %s", path, line);
+      end
+      length[chain]++;
+      flops++;
+    end
+    $fclose(file);
+  endtask
+
+  // one maximal-length sequence per chain (x^15 + x^14 + 1), started at a different state on each
+  logic [14:0] generator [CHAINS];
+  logic sent [CHAINS][$];
+  logic received [CHAINS][$];
+
+  function automatic logic next_bit(int chain);
+    logic bit_out;
+    bit_out = generator[chain][14];
+    generator[chain] = {generator[chain][13:0], generator[chain][14] ^ generator[chain][13]};
+    return bit_out;
+  endfunction
+
+  // the number of edges after which the data does come out, if any, for a chain that fails
+  task automatic report_delay(int chain, int cycles);
+    bit same;
+    for (int edges = 1; edges + WINDOW <= cycles; edges++) begin
+      same = 1;
+      for (int cycle = cycles - WINDOW; cycle < cycles; cycle++) begin
+        if (received[chain][cycle] !== sent[chain][cycle-edges+1]) same = 0;
+      end
+      if (same) begin
+        $display("scan shift: chain %0d delivers its data after %0d edges, not %0d", chain, edges, length[chain]);
+        return;
+      end
+    end
+    $display("scan shift: chain %0d delivers no delayed copy of its data", chain);
+  endtask
+
+  initial begin
+    string path;
+    int cycles;
+    int failed;
+    int compared [CHAINS];
+    int mismatches [CHAINS];
+    int rises [CHAINS];
+    int falls [CHAINS];
+    int offset;
+
+    if (!$value$plusargs("chains=%s", path)) $fatal(1, "scan shift: no +chains=LISTING");
+    read_listing(path);
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] == 0) $fatal(1, "scan shift: chain %0d is not in the listing", chain);
+      if (length[chain] > longest) longest = length[chain];
+      generator[chain] = 15'(chain * 1021 + 1);
+    end
+    cycles = longest + WINDOW;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      sent[chain].push_back(next_bit(chain));
+      scan_in[chain] = sent[chain][0];
+    end
+
+    // after rising edge k the last flop of a chain of n holds bit k - n + 1
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge test_clock);
+      @(negedge test_clock);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        received[chain].push_back(scan_out[chain]);
+        offset = cycle - length[chain] + 1;
+        if (offset >= 0) begin
+          compared[chain]++;
+          if (scan_out[chain] !== sent[chain][offset]) begin
+            if (mismatches[chain] < 4) begin
+              $display("scan shift: chain %0d, bit %0d came out as %b, %b was shifted in", chain, offset,
+                       scan_out[chain], sent[chain][offset]);
+            end
+            mismatches[chain]++;
+          end
+          if (offset > 0 && sent[chain][offset] && !sent[chain][offset-1]) rises[chain]++;
+          if (offset > 0 && !sent[chain][offset] && sent[chain][offset-1]) falls[chain]++;
+        end
+        sent[chain].push_back(next_bit(chain));
+        scan_in[chain] = sent[chain][cycle+1];
+      end
+    end
+
+    // every bit that came out passed every flop of its chain, so a rise and a fall among them
+    // took both transitions through each flop
+    failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan shift: chain %2d, %4d flops, %3d bits compared, %0d rises, %0d falls, %0d mismatches",
+               chain, length[chain], compared[chain], rises[chain], falls[chain], mismatches[chain]);
+      if (mismatches[chain] != 0 || compared[chain] < WINDOW || rises[chain] == 0 || falls[chain] == 0) failed++;
+      if (mismatches[chain] != 0) report_delay(chain, cycles);
+    end
+    if (failed != 0) $fatal(1, "scan shift: %0d of %0d chains fail", failed, CHAINS);
+    $display("scan shift: pass, %0d chains, %0d flops, %0d cycles at %.0f ns", CHAINS, flops, cycles, PERIOD);
+    $finish;
+  end
+
+endmodule
