@@ -32,16 +32,12 @@ from = ["rst_core_n", "rst_lane_i_n", "rst_lane_q_n", "rst_tx_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through their synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_lane_i_n", "rst_lane_q_n", "rst_tx_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "resets are held inactive while the chains shift"
-
-# lane elastic buffers
+# lane elastic buffers. Synthesis names each register after the wire that it drives, so the
+# pointers appear under the synchronizers' input names.
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_i.write_gray", "lane_q.write_gray", "lane_i.read_gray", "lane_q.read_gray"]
+from = ["lane_i.pointer_sync[*].write_sync.d", "lane_q.pointer_sync[*].write_sync.d",
+        "lane_i.pointer_sync[*].read_sync.d", "lane_q.pointer_sync[*].read_sync.d"]
 reason = "6-bit Gray pointers of the lane elastic buffers"
 
 [[crossing]]
@@ -52,16 +48,22 @@ reason = "buffer words are read only behind the synchronized write pointer"
 # reference window
 [[crossing]]
 scheme = "synchroniser"
-from = ["ref_window.word_gray"]
+from = ["ref_window.pointer_sync[*].word_sync.d"]
 reason = "12-bit Gray word pointer of the reference writer"
 
 # register ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_node.request_toggle", "regs.ack_toggle"]
+from = ["regs.request_crossing.d", "ack_toggle"]
 reason = "request and acknowledge toggles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring_node.request_addr", "ring_node.request_data", "ring_node.request_write", "regs.ack_data"]
+from = ["regs.request_addr", "regs.request_data", "regs.request_write", "ack_data"]
 reason = "held while the toggle crosses"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "pcc_carrier_loop"
+text = ["detector <= detector_shifted > SAMPLE_MAX", "detector_shifted < SAMPLE_MIN"]
+reason = "The detector is (im z' re b - re z' im b) >>> 8 with 16-bit parts of z' and point parts of at most 104, so its magnitude is at most 2 x 32768 x 104 / 256 = 26,624 and neither saturation arm can be reached."

@@ -141,17 +141,25 @@ module bluestem_pcc_tb;
   real lane_i_start = start_phase(1, 20.0);
   real lane_q_start = start_phase(2, 20.0);
 
+  // a stopped lane clock is held low and resumes on its own grid, which keeps its phase
+  bit lane_i_stopped = 0;
+  bit lane_i_level = 0;
+  bit lane_q_stopped = 0;
+  bit lane_q_level = 0;
+
   initial begin
     #(lane_i_start);
     forever begin
-      #(lane_i_period / 2.0) lane_i_clk = ~lane_i_clk;
+      #(lane_i_period / 2.0) lane_i_level = ~lane_i_level;
+      lane_i_clk = lane_i_level && !lane_i_stopped;
     end
   end
 
   initial begin
     #(lane_q_start);
     forever begin
-      #(lane_q_period / 2.0) lane_q_clk = ~lane_q_clk;
+      #(lane_q_period / 2.0) lane_q_level = ~lane_q_level;
+      lane_q_clk = lane_q_level && !lane_q_stopped;
     end
   end
 
@@ -186,6 +194,14 @@ module bluestem_pcc_tb;
     lane_q_marker = (wrap(lane_q_sent - skew, marker_period) == 0);
     lane_q_sent = lane_q_sent + 1;
   end
+
+  // lane clock edges since both resets of a writer were released. The reset passes two
+  // synchronizer stages, so after edge n the writer has written n - 2 samples.
+  int lane_i_age = 0;
+  int lane_q_age = 0;
+
+  always @(posedge lane_i_clk) lane_i_age <= (rst_core_n && rst_lane_i_n) ? lane_i_age + 1 : 0;
+  always @(posedge lane_q_clk) lane_q_age <= (rst_core_n && rst_lane_q_n) ? lane_q_age + 1 : 0;
 
   // transmit stream and the mirror of what the window holds since rst_tx_n
   longint tx_sent = 0;
@@ -607,6 +623,13 @@ module bluestem_pcc_tb;
     start_compared_run(ALL_ADAPT, 40.0);
     wait_decisions(600, 100.0);
     stop_run();
+
+    // a large integral gain, so that the low integrator bits reach the phase, and a small
+    // equalizer step, so that the high bits of the gradient sum reach the taps
+    configure(case_ref_delay, 65536, $urandom_range(0, 1023), 32'h173C4);
+    start_compared_run(ALL_ADAPT, 40.0);
+    wait_decisions(800, 100.0);
+    stop_run();
     dec_ready_mode = 0;
   endtask
 
@@ -634,6 +657,36 @@ module bluestem_pcc_tb;
     if (trim_last <= 0) fail($sformatf("TRIM %0d after 200 us", trim_last));
     $display("drift: TRIM %0d, REF_DIST within 8 of %0d", trim_last, case_ref_delay);
     expect_reg(FLAGS, 32'h7F, 0, "drift flags");
+
+    // a stalled and then a hurried writer move the distance by over 100 symbols, which saturates
+    // both trim terms at the largest gain
+    reg_write(CTRL, ALL_ADAPT);
+    wait_status(RUNNING, 0, 5.0, "drift stop");
+    configure(400, 65536, 0, GAINS_RESET | 32'hF0000);
+    reg_write(CTRL, ALL_ADAPT | TRIM_EN | ENABLE);
+    wait_status(RUNNING, 1, 40.0, "trim run");
+    wait_us(4.0);
+    tx_valid_period = 2;
+    wait_us(12.0);
+    tx_valid_period = 1;
+    wait_trim(2047, 100.0);
+    tx_period = 20.0;
+    wait_us(24.0);
+    tx_period = 40.04;
+    wait_trim(-2048, 100.0);
+    expect_reg(STATUS, 32'h04, 32'h04, "trim run stopped");
+    expect_reg(FLAGS, 32'h7F, 0, "trim run flags");
+  endtask
+
+  task automatic wait_trim(int expected, real timeout_us);
+    logic [31:0] data;
+    real limit = $realtime + timeout_us * 1000.0;
+    do begin
+      wait_us(2.0);
+      reg_read(TRIM, data);
+      if (int'(sext(data, 12)) == expected) return;
+    end while ($realtime < limit);
+    fail($sformatf("TRIM %0d, expected %0d", int'(sext(data, 12)), expected));
   endtask
 
   task automatic test_idle();
@@ -683,6 +736,7 @@ module bluestem_pcc_tb;
   task automatic test_deskew();
     logic [31:0] data;
     int skews[6] = '{8, -8, 9, -9, 10, -10};
+    longint stall_start;
     bring_up("alt", 20.0, 40.0);
     configure(case_ref_delay, 65536, 0, GAINS_RESET);
     foreach (skews[s]) begin
@@ -717,6 +771,46 @@ module bluestem_pcc_tb;
         stop_run();
       end
     end
+    // lane Q skips its marker sample, so the marker pair differs and the search sees a skew error
+    skew = 0;
+    start_compared_run(ALL_ADAPT, 1.5 * real'(marker_period) * lane_i_period / 1000.0);
+    wait_decisions(200, 100.0);
+    reg_write(FLAGS, 32'h7F);
+    do @(posedge lane_q_clk); while (wrap(lane_q_sent - skew, marker_period) != 0);
+    skew = -1;
+    close_run(5.0);
+    expect_reg(FLAGS, 32'h7F, 32'h03, "alignment lost");
+    prepare_run();
+    open_run(1.5 * real'(marker_period) * lane_i_period / 1000.0);
+    wait_decisions(200, 100.0);
+
+    // one lane stops and the other overflows, then the stopped lane resumes past the samples
+    // that it missed
+    reg_write(FLAGS, 32'h7F);
+    stall_start = lane_i_sent;
+    lane_q_stopped = 1;
+    close_run(5.0);
+    expect_reg(FLAGS, 32'h7F, 32'h04, "lane I overflow");
+    lane_q_sent += lane_i_sent - stall_start;
+    lane_q_stopped = 0;
+    reg_write(FLAGS, 32'h7F);
+    prepare_run();
+    open_run(1.5 * real'(marker_period) * lane_i_period / 1000.0);
+    wait_decisions(200, 100.0);
+
+    reg_write(FLAGS, 32'h7F);
+    stall_start = lane_q_sent;
+    lane_i_stopped = 1;
+    close_run(5.0);
+    expect_reg(FLAGS, 32'h7F, 32'h08, "lane Q overflow");
+    lane_i_sent += lane_q_sent - stall_start;
+    lane_i_stopped = 0;
+    reg_write(FLAGS, 32'h7F);
+    prepare_run();
+    open_run(1.5 * real'(marker_period) * lane_i_period / 1000.0);
+    wait_decisions(200, 100.0);
+    stop_run();
+
     skew = -8;
     lane_i_period = 40.0;
     lane_q_period = 40.0;
@@ -784,9 +878,8 @@ module bluestem_pcc_tb;
     logic [31:0] data;
     logic [31:0] drop_base;
     logic [31:0] drops;
-    int offset;
-    int probe;
-    logic [31:0] probe_data;
+    int probe_addr[10];
+    logic [31:0] probe_data[10];
     logic [7:0] frame[$];
     logic [31:0] masks[21] = '{0, 32'h1F, 0, 0, 32'h3FFF, 0, 0, 0, 32'h3FFFF, 32'h3FF, 32'hFFFFF, 0,
                                32'h0FFF0FFF, 32'h0FFF0FFF, 32'h0FFF0FFF, 32'h0FFF0FFF, 0, 32'h3FF, 0, 0, 0};
@@ -857,13 +950,81 @@ module bluestem_pcc_tb;
     wait_us(25.0);
     expect_reg(CAP_CTRL, 32'h06, 32'h04, "capture done");
     stop_run();
-    for (int a = 0; a < 1024; a++) begin
+    check_capture(1024);
+
+    // read-back while the next capture writes, at addresses behind and ahead of the writer
+    start_compared_run(ALL_ADAPT, 40.0);
+    reg_write(CAP_CTRL, 1);
+    wait_us(2.0);
+    foreach (probe_addr[j]) begin
+      probe_addr[j] = (300 + 397 * j) % 1024;
+      reg_write(CAP_ADDR, probe_addr[j]);
+      reg_read(CAP_DATA, probe_data[j]);
+      if (j == 0) expect_reg(CAP_CTRL, 32'h06, 32'h02, "capture busy");
+    end
+    wait_us(25.0);
+    expect_reg(CAP_CTRL, 32'h06, 32'h04, "second capture done");
+    stop_run();
+    foreach (probe_addr[j]) begin
+      reg_write(CAP_ADDR, probe_addr[j]);
+      reg_read(CAP_DATA, data);
+      if (probe_data[j] != data && cx(sext(probe_data[j] >> 16, 16), sext(probe_data[j], 16)) != captured[probe_addr[j]])
+        fail($sformatf("read-back of %0d during capture %h, neither %h nor the previous capture", probe_addr[j],
+                       probe_data[j], data));
+    end
+
+    // slow lanes, and an echo beyond the replica's range that drives a tap into saturation
+    load_case("sat");
+    lane_i_period = 40.0;
+    lane_q_period = 40.0;
+    tx_period = 80.0;
+    wait_us(20.0);
+    configure(case_ref_delay, 65536, 0, 32'h1C222);
+    start_compared_run(ALL_ADAPT, 40.0);
+    wait_decisions(600, 100.0);
+    reg_write(CAP_CTRL, 1);
+    wait_us(45.0);
+    expect_reg(CAP_CTRL, 32'h06, 32'h04, "capture at 40 ns lanes done");
+    stop_run();
+    check_capture(256);
+
+    // the step beyond both ends of its clamp
+    configure(400, 40000, $urandom_range(0, 1023), GAINS_RESET);
+    start_compared_run(ALL_ADAPT, 40.0);
+    wait_decisions(200, 100.0);
+    stop_run();
+    configure(400, 32'h20000, $urandom_range(0, 1023), GAINS_RESET);
+    start_compared_run(ALL_ADAPT, 40.0);
+    wait_decisions(200, 100.0);
+    stop_run();
+
+    // a full-scale channel estimate leaves the cleaned residual large, and unrounded steps on
+    // outer-ring points drive the replica taps to their limits. With the equalizer held at unit
+    // gain the residual then reaches the loop at full scale.
+    load_case("base");
+    wait_us(20.0);
+    configure(case_ref_delay, 65536, 0, 32'h1C200);
+    chan_est = '{32'h07FF0801, 32'h080007FF, 32'h07FF07FF, 32'h08000800};
+    for (int j = 0; j < 4; j++) reg_write(CHAN_EST0 + 8'(j), chan_est[j]);
+    start_compared_run(ALL_ADAPT, 40.0);
+    wait_decisions(300, 100.0);
+    stop_run();
+    start_compared_run(ADAPT_EN | LOOP_EN, 40.0);
+    wait_decisions(300, 100.0);
+    stop_run();
+  endtask
+
+  // reads back the first words of the last capture and finds them in the model residual
+  task automatic check_capture(int words);
+    logic [31:0] data;
+    int offset;
+    for (int a = 0; a < words; a++) begin
       reg_write(CAP_ADDR, a);
       reg_read(CAP_DATA, data);
       captured[a] = cx(sext(data >> 16, 16), sext(data, 16));
     end
     offset = -1;
-    for (int k = 0; k + 1024 <= model.residual.size(); k++) begin
+    for (int k = 0; k + words <= model.residual.size(); k++) begin
       if (model.residual[k] == captured[0] && model.residual[k+1] == captured[1] &&
           model.residual[k+2] == captured[2] && model.residual[k+3] == captured[3]) begin
         offset = k;
@@ -871,27 +1032,11 @@ module bluestem_pcc_tb;
       end
     end
     if (offset < 0) fail("capture start not found in the model residual");
-    for (int a = 0; a < 1024; a++)
+    for (int a = 0; a < words; a++)
       if (model.residual[offset+a] != captured[a])
         fail($sformatf("capture word %0d: %0d %0d, model %0d %0d", a, captured[a].re, captured[a].im,
                        model.residual[offset+a].re, model.residual[offset+a].im));
-    $display("capture matches the model residual from sample %0d", offset);
-
-    // read-back while the next capture writes
-    start_compared_run(ALL_ADAPT, 40.0);
-    reg_write(CAP_CTRL, 1);
-    probe = 300;
-    wait_us(6.0);
-    reg_write(CAP_ADDR, probe);
-    reg_read(CAP_DATA, probe_data);
-    expect_reg(CAP_CTRL, 32'h06, 32'h02, "capture busy");
-    wait_us(25.0);
-    expect_reg(CAP_CTRL, 32'h06, 32'h04, "second capture done");
-    stop_run();
-    reg_write(CAP_ADDR, probe);
-    reg_read(CAP_DATA, data);
-    if (probe_data != data && cx(sext(probe_data >> 16, 16), sext(probe_data, 16)) != captured[probe])
-      fail($sformatf("read-back during capture %h, neither %h nor the previous capture", probe_data, data));
+    $display("capture of %0d words matches the model residual from sample %0d", words, offset);
   endtask
 
   task automatic reset_pulse(ref logic signal, input real hold_ns);
@@ -954,17 +1099,18 @@ module bluestem_pcc_tb;
     int status;
     int frame_byte;
     bring_up("base", 20.0, 40.0);
-    for (int sweep = 0; sweep < 4; sweep++) begin
+    for (int sweep = 0; sweep < 7; sweep++) begin
       configure(case_ref_delay, 65536, $urandom_range(0, 1023), GAINS_RESET);
       reg_write(CHAN_EST0 + 2, $urandom() & 32'h0FFF0FFF);
       reg_read(CHAN_EST0 + 2, chan_est[2]);
       start_compared_run(ALL_ADAPT, 40.0);
       wait_decisions(200, 100.0);
 
-      // the reset lands on a chosen byte of a read
-      frame_byte = sweep * 3;
+      // the reset lands on a chosen byte of a read, or of a write near the end of its frame
+      frame_byte = (sweep < 4) ? sweep * 3 : sweep;
       fork
-        ring_access(0, ID, 0, data, status);
+        if (sweep < 4) ring_access(0, ID, 0, data, status);
+        else ring_access(1, REF_DELAY, 200, data, status);
         begin
           repeat (frame_byte) @(posedge ring_clk);
           #(ring_period * 0.3);
@@ -972,7 +1118,8 @@ module bluestem_pcc_tb;
         end
       join
       if (status == 2) fail("no response to the access cut by rst_core_n");
-      if (status == 0 && data != 32'h50434331) fail("access in core reset answered with bad data");
+      if (sweep < 4 && status == 0 && data != 32'h50434331) fail("access in core reset answered with bad data");
+      if (sweep >= 4 && data != 200) fail($sformatf("write cut by rst_core_n answered with data %h", data));
       @(posedge ring_clk);
       ring_access(0, ID, 0, data, status);
       if (status == 2 || (status == 0 && data != 32'h50434331)) fail("first access after rst_core_n");
@@ -987,6 +1134,31 @@ module bluestem_pcc_tb;
       expect_reg(FLAGS, 32'h7F, 0, "FLAGS after core reset");
       run_received0 = received.size();
     end
+
+    // a minimum-length core reset just after a writer's pointer wraps. A read side left out of
+    // the reset would still be popping stale words at release, and show an overflow.
+    lane_i_period = 50.0;
+    lane_q_period = 50.0;
+    for (int sweep = 0; sweep < 6; sweep++) begin
+      if (sweep < 3) do begin
+        @(posedge lane_q_clk);
+        #1;
+      end while (wrap(lane_q_age - 2, 64) != sweep);
+      else do begin
+        @(posedge lane_i_clk);
+        #1;
+      end while (wrap(lane_i_age - 2, 64) != sweep - 3);
+      reset_pulse(rst_core_n, 8.0 * ring_period);
+      repeat (4) @(posedge ring_clk);
+      expect_reg(FLAGS, 32'h7F, 0, $sformatf("FLAGS after a core reset at lane %s write %0d",
+                                             (sweep < 3) ? "Q" : "I", sweep % 3));
+      wait_us(2.0);
+      expect_reg(FLAGS, 32'h7F, 0, "FLAGS while idle after a core reset");
+    end
+    lane_i_period = 20.0;
+    lane_q_period = 20.0;
+    model = new();
+    run_received0 = received.size();
 
     // accesses during the reset are refused
     fork
@@ -1082,9 +1254,9 @@ module bluestem_pcc_tb;
     void'($urandom(seed));
     trace_ring = $test$plusargs("trace_ring");
     case (test_name)
-      "drift": watchdog_us = 400.0;
+      "drift": watchdog_us = 600.0;
       "refwin": watchdog_us = 800.0;
-      "ring_capture": watchdog_us = 3000.0;
+      "ring_capture": watchdog_us = 4000.0;
       default: watchdog_us = 600.0;
     endcase
     case (test_name)

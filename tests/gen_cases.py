@@ -24,6 +24,11 @@ CASES = {
     "alt": dict(seed=23, echo_delay=60, noise=4.0,
                 echo=[-0.7 + 1.0j, -1.6 + 2.6j, 0.5 + 1.8j, 0.4 - 0.5j, 0.0 + 0.2j],
                 far=[3.6 + 1.2j, 3.6 + 1.2j, -0.3 + 0.3j, 0.0 + 0.2j]),
+    # an echo beyond the replica's range. The inner ring alone keeps it inside the lane full
+    # scale, while the matching tap needs 512 x 66 = 33,792 against a limit of 32,767.
+    "sat": dict(seed=37, echo_delay=80, noise=2.0, symbols=4, lead=2,
+                echo=[66j, 66j],
+                far=[1.2 + 0.0j, 1.2 + 0.0j, 0.0j, 0.0j]),
 }
 
 
@@ -35,9 +40,9 @@ def chan_est_word(tap):
     return (real << 16) | imag
 
 
-def make_case(name, seed, echo_delay, noise, echo, far):
+def make_case(name, seed, echo_delay, noise, echo, far, symbols=16, lead=4):
     rng = np.random.default_rng(seed)
-    tx = rng.integers(0, 16, SYMBOLS)
+    tx = rng.integers(0, symbols, SYMBOLS)
     far_symbols = rng.integers(0, 16, SYMBOLS)
 
     # transmit symbol j and lane pair 2j leave the testbench together, so the
@@ -60,10 +65,11 @@ def make_case(name, seed, echo_delay, noise, echo, far):
     if peak > FULL_SCALE:
         raise SystemExit(f"{name}: peak {peak} clips")
 
-    # the replica spans symbols m - 7 .. m of the reference against y(m), which
+    # the replica spans symbols m - P + 1 .. m of the reference against y(m), which
     # holds the echo of symbols about m - echo_delay - 2 .. m - echo_delay + 1
-    # once start latency is counted, so the delay is set 4 short of the echo
-    ref_delay = echo_delay - 4
+    # once start latency is counted, so the delay is set 4 short of the echo. A lead of 2
+    # puts a one-symbol echo on tap pair 1.
+    ref_delay = echo_delay - lead
 
     # far-end taps 0 and 1 fall on the current symbol and 2 and 3 on the previous
     # one when x[0] is the second half of a symbol; the other phase loses them
