@@ -29,8 +29,8 @@ from the review of the changed plan.
        through a committed copy loaded in the last cycle of every slot.
      - RTL assertion counting clk_core cycles from each decision to the write
        of both taps of every pair, active in every bench run, with lanes at
-       17.1 ns and 20 ns at random phase. Lanes at 40 ns are run only in the
-       replica's unit bench so far; a top-level run at 40 ns is open.
+       17.1 ns and 20 ns at random phase, and at 40 ns in the second half of
+       bench run ``ring_capture`` (five compared runs with ``ADAPT_EN`` set).
    * - R2
      - With the recursion interleaved, sample 1 runs two cycles behind sample
        0, so the odd taps are written at decision + 10 or + 11.
@@ -216,8 +216,8 @@ from the review of the changed plan.
        count off, and only at slow lane rates.
      - low
      - Fixed. The copy is taken from the tap's value before that write.
-     - The replica's unit bench at slow slot rates; no top-level run uses
-       40 ns lanes yet.
+     - Second half of bench run ``ring_capture``: 40 ns lanes, a replica tap
+       driven to +8,388,607, and a capture read-back compared with the model.
    * - N6
      - A 320 ns ready gap can lose a decision, because slot starts jitter by
        one cycle. A push into a full buffer during a pop was unspecified.
