@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)
 CONFIG = flow/config.tcl flow/libraries.tcl
 CONSTRAINTS = flow/constraints.tcl constraints/func.sdc constraints/shift.sdc constraints/scan_ports.tcl
 
-.PHONY: all synth floorplan scan pdn place cts route final gds views signoff picture early ci check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds views signoff picture early ci check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 # A stage reruns when the checksum of its inputs changes. The stamp is rewritten only then,
@@ -89,8 +89,14 @@ $(B)/9_route.inputs: flow/detail_route.tcl $(CONFIG) $(B)/8_grt.odb FORCE
 $(B)/9_route.odb: $(B)/9_route.inputs
 	$(OPENROAD) flow/detail_route.tcl > $(B)/9_route.log 2>&1 || (tail -20 $(B)/9_route.log; exit 1)
 
+# closing eco against the extracted routing
+$(B)/9_eco.inputs: flow/eco.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/9_route.odb FORCE
+	$(stamp)
+$(B)/9_eco.odb: $(B)/9_eco.inputs
+	$(OPENROAD) flow/eco.tcl > $(B)/9_eco.log 2>&1 || (tail -20 $(B)/9_eco.log; exit 1)
+
 # final database, DEF and netlist
-$(B)/9_final.inputs: flow/final.tcl $(CONFIG) $(B)/9_route.odb FORCE
+$(B)/9_final.inputs: flow/final.tcl $(CONFIG) $(B)/9_eco.odb FORCE
 	$(stamp)
 $(B)/9_final.odb: $(B)/9_final.inputs
 	$(OPENROAD) flow/final.tcl > $(B)/9_final.log 2>&1 || (tail -20 $(B)/9_final.log; exit 1)
@@ -106,6 +112,7 @@ pdn: $(B)/4_pdn.odb
 place: $(B)/6_dpl.odb $(B)/5_gpl.shift.log
 cts: $(B)/7_cts.odb
 route: $(B)/9_route.odb
+eco: $(B)/9_eco.odb
 final: $(B)/9_final.odb
 gds: $(B)/9_final.gds
 

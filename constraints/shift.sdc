@@ -59,3 +59,13 @@ set_input_delay 0.0 -clock scan_clk_ring [get_ports rst_ring_n]
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_lane_i_n rst_lane_q_n rst_tx_n rst_ring_n}]
 # hold is meaningless for a port with no clock
 set_false_path -hold -from [get_ports {rst_core_n rst_lane_i_n rst_lane_q_n rst_tx_n rst_ring_n}]
+
+# functional crossings between the test clocks. With scan_en high every flip-flop takes its scan input, so
+# these paths carry nothing in this mode. They keep the functional bound and have no hold relation.
+foreach {from to} {
+    lane_i core  lane_q core  core lane_i  core lane_q
+    tx core  ring core  core ring
+} {
+    set_max_delay 6.0 -ignore_clock_latency -from [get_clocks scan_clk_$from] -to [get_clocks scan_clk_$to]
+    set_false_path -hold -from [get_clocks scan_clk_$from] -to [get_clocks scan_clk_$to]
+}

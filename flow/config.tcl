@@ -1,7 +1,7 @@
 set design_top bluestem_pcc
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design_top"}]
-set thread_count 8
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -79,3 +79,8 @@ set antenna_iterations 5
 # diodes until each net is 30% inside the ratio, since later passes of the router lengthen some nets
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# closing eco on the routed database, with margin for the extraction's nominal capacitance, which sign-off
+# takes 1.12 times at the slow corner
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set eco_setup_margin 0.15

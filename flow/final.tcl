@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db $build_dir/9_route.odb
+read_db $build_dir/9_eco.odb
 
 # every supply pin on its net, fill included
 global_connect
@@ -14,5 +14,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $floating]} { error "[llength $floating] supply pins unconnected, first [lindex $floating 0]" }
 
 write_db $build_dir/9_final.odb
+
+# parasitics for the project's own measurements; sign-off extracts its own
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/9_final.spef
 write_def $build_dir/9_final.def
 write_verilog -remove_cells $fill_cells $build_dir/9_final.v

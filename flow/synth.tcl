@@ -53,7 +53,7 @@ foreach gate [tee -q -s result.string select -list t:$clock_gate_cell] {
 # ties and cleanup
 setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
+splitnets
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 check -assert

@@ -16,8 +16,9 @@ switch $view {
         write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
     }
     spef {
-        # the kit's extraction rules hold one corner
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+        # the extraction rules hold one corner
+        define_process_corner -ext_model_index 0 nominal
+        extract_parasitics -ext_model_file $rcx_rules
         write_spef $views_dir/$design_top.spef
     }
     liberty {

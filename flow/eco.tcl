@@ -1,0 +1,70 @@
+source flow/libraries.tcl
+source flow/constraints.tcl
+source flow/reports.tcl
+read_db $build_dir/9_route.odb
+set ::clock_tree_built 1
+read_checked_sdc constraints/func.sdc
+# wire values for the buffering that repair adds
+set_wire_rc -signal -layer $wire_rc_layer
+set_wire_rc -clock -layer $clock_wire_rc_layer
+set_dont_use [get_lib_cells $repair_dont_use]
+set block [ord::get_db_block]
+
+# parasitics from the routed wires, with the kit's extraction rules
+define_process_corner -ext_model_index 0 nominal
+proc extract_routed {spef} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    read_spef $spef
+}
+extract_routed $build_dir/9_eco.routed.spef
+report_corner_slack "route, before the eco" $build_dir/9_eco.before.timing
+
+# cells, places and net pins before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations
+# scan_en free, so that the shift links get hold repair as well
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# wires of every net whose pins changed, or whose cells were resized or moved, are routed again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/9_eco.congestion.rpt
+
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build_dir/9_eco.drc -verbose 1
+check_antennas -report_file $build_dir/9_eco.antenna
+
+extract_routed $build_dir/9_eco.spef
+report_clock_paths clk_core 5 $build_dir/9_eco.paths
+report_corner_slack "eco" $build_dir/9_eco.timing
+write_db $build_dir/9_eco.odb
