@@ -1,6 +1,6 @@
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/bluestem_pcc
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 export DESIGN_JSON BUILD_DIR
 
 OPENROAD = openroad -no_splash -threads 8 -exit
@@ -137,10 +137,9 @@ views: $(V)/bluestem_pcc.gds $(V)/bluestem_pcc.lef $(V)/bluestem_pcc.spef $(V)/b
 	$(V)/bluestem_pcc_fast.lib $(V)/bluestem_pcc_typ.lib $(V)/bluestem_pcc.v $(V)/bluestem_pcc_func.sdc $(V)/bluestem_pcc_shift.sdc
 
 # layout picture
-$(B)/6_dpl.png: flow/picture.tcl flow/picture.py $(B)/6_dpl.odb
-	$(OPENROAD) flow/picture.tcl > $(B)/picture.log 2>&1 || (tail -20 $(B)/picture.log; exit 1)
-	klayout -b -r flow/picture.py >> $(B)/picture.log 2>&1 || (tail -20 $(B)/picture.log; exit 1)
-picture: $(B)/6_dpl.png
+$(B)/9_final.png: flow/picture.py $(B)/9_final.odb
+	klayout -b -r flow/picture.py > $(B)/picture.log 2>&1 || (tail -20 $(B)/picture.log; exit 1)
+picture: $(B)/9_final.png
 
 early: $(B)/6_dpl.odb
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-early

@@ -20,20 +20,6 @@ proc extract_routed {spef} {
 extract_routed $build_dir/9_eco.routed.spef
 report_corner_slack "route, before the eco" $build_dir/9_eco.before.timing
 
-# cells, places and net pins before the repair
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
-}
-
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -46,17 +32,18 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# wires of every net whose pins changed, or whose cells were resized or moved, are routed again
-set touched 0
+# every signal wire is routed again from the guides. The router cannot read back some of its own
+# off-grid pin jogs (DRT-1010), so an incremental route of the changed nets alone stops.
+set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
 }
-puts "eco: $touched nets to route again"
+puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/9_eco.congestion.rpt
 
 filler_placement $fill_cells

@@ -17,7 +17,7 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 
 view = pya.LayoutView()
-view.load_layout(os.path.join(build_dir, "6_dpl.def"), options, True)
+view.load_layout(os.path.join(build_dir, "9_final.def"), options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -30,4 +30,4 @@ for layer in view.each_layer():
     layer.visible = any(key in name for key in ("OUTLINE", "TopMetal1", "Metal5"))
     layer.dither_pattern = 1
 view.zoom_fit()
-view.save_image(os.path.join(build_dir, "6_dpl.png"), 1200, 800)
+view.save_image(os.path.join(build_dir, "9_final.png"), 1200, 800)

@@ -97,6 +97,39 @@ otherwise. Records of the runs that decided something are beside this table.
      - 0
      - not run
      - trial-4.rst
+   * - trial-4 route
+     - as trial-4 cts
+     - detailed route, final, GDS, full sign-off
+     - 81,047
+     - 1,540,792 (placed)
+     - -4.957 (sign-off, extracted)
+     - -2,156 (sign-off)
+     - -0.040 func fast, -2.502 shift slow
+     - 0
+     - 0 (router and DRC deck)
+     - full-pass.rst
+   * - r7
+     - 705d64a, wires scaled 2.0 and 1.4
+     - detailed placement
+     - 81,047
+     - not measured
+     - -5.012
+     - -8,606
+     - not run
+     - not run
+     - not run
+     - full-pass.rst
+   * - r8
+     - as r7, 0.75 ns edge limit
+     - clock tree, stopped
+     - 81,047
+     - not measured
+     - -4.186 placed, -9.158 after the tree
+     - -11,170
+     - -0.116 (fast)
+     - not run
+     - not run
+     - full-pass.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

@@ -86,3 +86,12 @@ distance (um)   core skew  core insertion gated insertion  ungated insertion
 
 The flow now uses 600 um. The lane trees were unchanged at 0.085 ns of skew and
 0.985 ns of insertion.
+
+Wire estimate
+-------------
+
+Every figure above uses the LEF's layer values for the wires. The sign-off
+extraction of the routed trial-4 database found about twice the capacitance
+on long nets, and its setup slack was -4.957 ns (full-pass.rst). With the
+estimate scaled to the extraction, the same flow placed at -4.19 ns. The 5%
+mark at placement is therefore not met on realistic wires.
