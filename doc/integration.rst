@@ -6,6 +6,13 @@ views for the slow, typical and fast corners, the final netlist, SPEF and the
 constraints of both modes. This note covers what the chip level must provide
 and what it can rely on.
 
+``make views`` writes the views into ``build/bluestem_pcc/views``. Each
+Liberty view is written by ``write_timing_model`` in a session that has only
+its own corner loaded, so that no corner's clock-to-output leaks into another.
+The SPEF comes from OpenRCX with the extraction rules of the kit's flow
+scripts, which hold one nominal corner. Until the block is signed off, every
+view carries the timing misses listed in the README.
+
 Placement at the chip level
 ---------------------------
 
@@ -44,6 +51,19 @@ Scan
 In shift mode the 25 MHz test clock is applied to all five clock ports and
 ``scan_en`` is held at 1. ``scan_in[15:0]`` and ``scan_out[15:0]`` carry 16
 chains, each of one clock domain. In functional mode ``scan_en`` must be 0.
+
+==================== ============ =============================
+scan bits            domain       flip-flops per chain
+==================== ============ =============================
+0                    lane_i_clk   451
+1                    lane_q_clk   451
+2                    tx_clk       112
+3                    ring_clk     101
+4 to 15              clk_core     694 or 695
+==================== ============ =============================
+
+The chains are stitched by location after placement. A listing of every
+chain in order is written to ``build/bluestem_pcc/scan_chains.txt``.
 
 Bring-up sequence
 -----------------

@@ -48,6 +48,7 @@ global_route -end_incremental -congestion_report_file $build_dir/9_eco.congestio
 
 filler_placement $fill_cells
 global_connect
+set_routing_layers -signal $signal_layers
 detailed_route -output_drc $build_dir/9_eco.drc -verbose 1
 check_antennas -report_file $build_dir/9_eco.antenna
 

@@ -108,3 +108,64 @@ gate: the tree builder delayed the ungated branch with a chain of
 ``sg13g2_buf_16`` to match the deeper gated branch. Repeaters every 600 um
 brought the insertion to 2.61 ns on the underestimated wires (trial-4 record);
 with realistic wires that distance is too long (r8 above).
+
+Second pass with the closing ECO
+--------------------------------
+
+Run r9 rebuilt the flow from a clean folder (commit d5f0302 with the ECO of
+commit a75a168): synthesis with whole ports, repeaters every 600 um, setup and
+hold repair at global route, hold repair with ``scan_en`` free, and a routed
+antenna pass. It took 85 minutes on 8 threads to GDS. Global routing had no
+overflow (Metal2 46.8%, Metal3 41.7%), and detailed routing ended clean:
+
+.. code-block:: text
+
+   global route: slow setup, WNS -0.472 ns, TNS -19.294 ns, 142 failing endpoints
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 1 net violations.
+
+The ECO extracted the routing (nominal capacitance, so about 12% under
+sign-off's slow corner), repaired against it and routed every signal net
+again from the guides:
+
+.. code-block:: text
+
+   route, before the eco: slow setup, WNS -5.497 ns, TNS -1249.931 ns, 1962 failing endpoints
+   eco: slow setup, WNS -3.128 ns, TNS -342.385 ns, 954 failing endpoints
+   eco: fast hold, WNS 0.031 ns, TNS 0.000 ns, 0 failing endpoints
+   -3.128   9   capture.rst_n              -> root_gate.gate_cell/GATE
+   -1.912  46   carrier_loop.derotate_cos[1] -> carrier_loop.rotate_product[2][25]
+   -1.750  11   capture.rst_n              -> ack_data[3]
+
+The worst path is the root gate's enable. It is launched by the core reset
+synchronizer, a leaf of the tree at about 3 ns, and checked at the root gate,
+whose clock arrives at 0.45 ns, so it loses the whole insertion. The enable
+logic must be clocked from a branch near the root, or the gate moved below a
+first level of the tree. The rest are the far-end path and die-wide nets, as
+in the first pass. The rerouting after the ECO left 18 nets over the antenna
+ratio, since the ECO has no antenna pass of its own yet.
+
+The command on r9 (every check but DRC, which ran apart):
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, placement, size, structure, equiv,
+         grid, crossings, macros, parasitics, corners, constrained, exceptions, sdc,
+         power, ir, lvs
+   FAIL  gatesim      nothing fails under the pending row bluestem_pcc:gatesim: remove the row
+   OPEN  slack        setup/func/slow -3.737 ns, capture.rst_n to root_gate.gate_cell/GATE;
+                      1067 of 19366 endpoints miss; output_setup -0.22271 ns at dec_soft_q[7]
+   FAIL  electrical   slow corner: 96 pins over slew, 64 over capacitance, 29 over fanout
+   FAIL  clocks       slew/func/typ 243.5 ps (at most 150), dec_out.write_ptr[0]; 1 of 9452 pins
+   FAIL  antenna      18 nets break an antenna rule
+   FAIL  routing      rules/Min_Area/Metal2: 16454; Metal3: 2146; Metal4: 600; Metal_Spacing/Metal2: 10
+   FAIL  rtl          16 of 26 outputs differ from the RTL
+
+Against the first pass, the port, crossing, shift-hold and scan-link fixes
+closed ``gatesim``, ``power``, ``ir``, ``crossings`` and every hold check.
+The routing faults are new: the router reported none after the ECO's full
+rerouting, and the routing before the ECO passed the same check on trial-4.
+The ECO ran its detailed routing without the flow's ``set_routing_layers``,
+which is now added; whether that caused the faults is not known. The static
+drop (0.069%) was computed with every TopMetal1 strap as a feed point, so it
+says little about the chip's real feed.

@@ -130,6 +130,28 @@ otherwise. Records of the runs that decided something are beside this table.
      - not run
      - not run
      - full-pass.rst
+   * - r9
+     - a75a168, 12 taps
+     - global route
+     - 81,047
+     - not measured
+     - -0.472 (estimate)
+     - -19.3
+     - +0.021 (fast)
+     - 0
+     - not run
+     - full-pass.rst
+   * - r9 eco
+     - as r9
+     - ECO, detailed route, final, GDS
+     - 81,047
+     - 1,531,976 (placed)
+     - -3.128 (extracted, nominal)
+     - -342.4
+     - +0.031 (fast)
+     - 0
+     - 0 (router)
+     - full-pass.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in
