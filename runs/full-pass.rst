@@ -169,3 +169,14 @@ The ECO ran its detailed routing without the flow's ``set_routing_layers``,
 which is now added; whether that caused the faults is not known. The static
 drop (0.069%) was computed with every TopMetal1 strap as a feed point, so it
 says little about the chip's real feed.
+
+The kit's DRC deck on the r9 GDS (45 minutes, run apart) found the same kind of
+fault as the routing check, all from the ECO's rerouting:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 7 items passed, 2734 s
+         fail rule/M2.d: 76273 of 'Min. Metal2 area (µm²) = 0.144'
+         fail rule/M3.d: 10337 of 'Min. Metal3 area (µm²) = 0.144'
+         fail rule/M4.d: 3041 of 'Min. Metal4 area (µm²) = 0.144'
+         fail rule/M2.b: 5 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'

@@ -26,7 +26,7 @@ The RTL is not frozen. The layout figures come from run r9 (flow of commit a75a1
 | clk_core at placement | -0.43 ns or better | -0.104 ns on LEF wire values; -4.19 ns with wires scaled to the extraction | trial-4, r8 |
 | hold, both modes, all corners | 0 ns or better | met | sign-off on r9 |
 | output setup (east decisions) | 0 ns or better | -0.223 ns at dec_soft_q[7] | sign-off on r9 |
-| DRC, LVS | clean | DRC and LVS clean before the ECO (trial-4 route); after the ECO LVS clean, router checker 19,210 Min_Area faults, DRC not finished | full-pass, sign-off on r9 |
+| DRC, LVS | clean | DRC and LVS clean before the ECO (trial-4 route); after the ECO LVS clean, DRC 89,651 minimum-area and 5 spacing faults from the ECO's rerouting | full-pass, sign-off on r9 |
 | antennas | none | 18 nets after the ECO | sign-off on r9 |
 | core skew, insertion | 0.6 ns, 2.7 ns | 0.480 ns, 2.829 ns | check-clock-skew on r9 |
 | lane skew, insertion | 0.5 ns, 2.7 ns | I 0.097 / 1.029 ns, Q 0.062 / 1.101 ns | check-clock-skew on r9 |
