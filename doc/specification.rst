@@ -203,7 +203,9 @@ Idle means that ``ENABLE`` is clear. The root clock gate of clk_core feeds the
 deskew, the resampler, the reference reader, the replica, the residual and
 capture write side, the equalizer, the carrier loop, the slicer and the
 remodulator. Its enable is high while ``ENABLE`` is set, while a run is
-draining, and while any reset synchronized into clk_core is asserted. When
+draining, and while any reset synchronized into clk_core is asserted. The
+enable is taken from a flip-flop on the ungated branch, so the gate follows
+these conditions one cycle later. When
 ``ENABLE`` is cleared, the gate closes only after the run has stopped at a
 slot boundary and the recursion has drained. The decision output buffer, the
 registers, capture read-back, the lane read sides and the reset and

@@ -4,8 +4,7 @@ source flow/reports.tcl
 read_db $build_dir/6_dpl.odb
 read_checked_sdc constraints/func.sdc
 
-set_wire_rc -signal -layer $wire_rc_layer
-set_wire_rc -clock -layer $clock_wire_rc_layer
+set_wire_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use [get_lib_cells $repair_dont_use]
 

@@ -60,6 +60,20 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set wire_rc_layer Metal3
 set clock_wire_rc_layer Metal5
+# Wire estimates scale the LEF's layer values to the extraction. Over 5,124 nets of run r9 the kit's
+# extraction read 1.77 times the capacitance of the Metal3 estimate, and sign-off takes it 1.12 times
+# at the slow corner. Resistance reads 1.4 times on the long nets.
+set wire_capacitance_scale 2.0
+set wire_resistance_scale 1.4
+# the technology LEF's values per um of minimum-width wire (kohm, pF). They are typed here because
+# set_layer_rc writes into the database, which later stages read back.
+set wire_layer_values {
+    Metal1 {8.44e-4 6.88e-5}
+    Metal2 {5.15e-4 9.30e-5}
+    Metal3 {5.15e-4 9.20e-5}
+    Metal4 {5.15e-4 9.18e-5}
+    Metal5 {5.15e-4 8.88e-5}
+}
 
 # clock tree and repair
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -67,6 +81,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 600
+# flow limits for repair_design only. Liberty allows 2.5 ns edges at the slow corner, which on the
+# die-wide nets cost up to 3 ns a path.
+set repair_max_transition 0.75
+set repair_max_wire_length 500
 set placement_repair_passes 200
 set setup_repair_iterations 100
 set hold_margin 0.05

@@ -21,3 +21,17 @@ proc check_constrained {mode} {
     }
     puts "constraints: $mode mode, every endpoint constrained"
 }
+
+# layer and wire values for estimates and repair, scaled to the extraction
+proc set_wire_parasitics {} {
+    foreach {name lef_values} $::wire_layer_values {
+        lassign $lef_values lef_resistance lef_capacitance
+        set resistance [expr {$::wire_resistance_scale * $lef_resistance}]
+        set capacitance [expr {$::wire_capacitance_scale * $lef_capacitance}]
+        set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
+        set values($name) [list -resistance $resistance -capacitance $capacitance]
+    }
+    set_wire_rc -signal {*}$values($::wire_rc_layer)
+    set_wire_rc -clock {*}$values($::clock_wire_rc_layer)
+    set_max_transition $::repair_max_transition [current_design]
+}

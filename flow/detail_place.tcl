@@ -6,12 +6,11 @@ read_checked_sdc constraints/func.sdc
 
 # setup repair on the placed netlist. repair_design builds the fanout trees from the smallest buffer,
 # which alone costs up to 2 ns on the wide nets of the datapath.
-set_wire_rc -signal -layer $wire_rc_layer
-set_wire_rc -clock -layer $clock_wire_rc_layer
+set_wire_parasitics
 set_dont_use [get_lib_cells $repair_dont_use]
 estimate_parasitics -placement
 # the chain links add a load to flop outputs that were at the fanout limit
-repair_design
+repair_design -max_wire_length $repair_max_wire_length
 repair_timing -setup -setup_margin 0.0 -max_passes $placement_repair_passes
 
 detailed_placement

@@ -4,8 +4,7 @@ read_db $build_dir/4_pdn.odb
 read_checked_sdc constraints/func.sdc
 check_constrained func
 
-set_wire_rc -signal -layer $wire_rc_layer
-set_wire_rc -clock -layer $clock_wire_rc_layer
+set_wire_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use [get_lib_cells $repair_dont_use]
 
@@ -18,12 +17,12 @@ repair_tie_fanout [join $tie_low /]
 
 # electrical repair, the first buffering
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $repair_max_wire_length
 
 # scan_en reaches two pins of every flop, but is constant in functional mode, where repair_design skips
 # it. Buffer it with the case analysis lifted, to avoid one net of 16,000 pins.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $repair_max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement

@@ -345,8 +345,10 @@ module pcc_equalizer (
     end
   end
 
-  assign partial_re = add_five(products_first ? 28'd0 : accumulator_re, products_re);
-  assign partial_im = add_five(products_first ? 28'd0 : accumulator_im, products_im);
+  assign partial_re = add_five(products_first ? 28'd0 : accumulator_re, products_re[0], products_re[1],
+                                products_re[2], products_re[3]);
+  assign partial_im = add_five(products_first ? 28'd0 : accumulator_im, products_im[0], products_im[1],
+                                products_im[2], products_im[3]);
 
   always_ff @(posedge clk) begin
     accumulator_re <= partial_re;
@@ -600,14 +602,16 @@ module pcc_equalizer (
     return compress(partial[63:32], partial[31:0], second[31:0]);
   endfunction
 
-  function automatic logic [27:0] add_five(input logic [27:0] accumulator, input logic [27:0] words [4]);
+  function automatic logic [27:0] add_five(input logic [27:0] accumulator, input logic [27:0] word0,
+                                           input logic [27:0] word1, input logic [27:0] word2,
+                                           input logic [27:0] word3);
     logic [63:0] first;
     logic [63:0] second;
     logic [63:0] third;
     logic [31:0] total;
-    first = compress(32'(accumulator), 32'(words[0]), 32'(words[1]));
-    second = compress(first[63:32], first[31:0], 32'(words[2]));
-    third = compress(second[63:32], second[31:0], 32'(words[3]));
+    first = compress(32'(accumulator), 32'(word0), 32'(word1));
+    second = compress(first[63:32], first[31:0], 32'(word2));
+    third = compress(second[63:32], second[31:0], 32'(word3));
     total = fast_add(third[63:32], third[31:0]);
     return total[27:0];
   endfunction

@@ -238,14 +238,15 @@ module pcc_ref_window (
     end
   end
 
+  // the bank number is sized in the enables, as icarus otherwise fails to resolve it in read_data
   for (genvar bank = 0; bank < 4; bank++) begin : bank_macro
     pcc_sram_2p sram (
       .write_clk(tx_clk),
-      .write_enable(word_write && word_addr[10:9] == bank),
+      .write_enable(word_write && word_addr[10:9] == 2'(bank)),
       .write_addr(word_addr[8:0]),
       .write_data(word_data),
       .read_clk(clk_dp),
-      .read_enable(read_issue && read_addr[10:9] == bank),
+      .read_enable(read_issue && read_addr[10:9] == 2'(bank)),
       .read_addr(read_addr[8:0]),
       .read_data(bank_data[bank])
     );

@@ -248,17 +248,6 @@ module pcc_remod
   logic signed [1:0][19:0] earlier_term_re;
   logic signed [1:0][19:0] earlier_term_im;
 
-  always_comb begin
-    product_rows(channel_2_re, triple_2_re, decision_re[0], earlier_large_re[0], earlier_fine_re[0], earlier_ones_re[0]);
-    product_rows(channel_2_im, triple_2_im, decision_minus_im[0], earlier_large_re[1], earlier_fine_re[1], earlier_ones_re[1]);
-    product_rows(channel_2_re, triple_2_re, decision_im[0], earlier_large_im[0], earlier_fine_im[0], earlier_ones_im[0]);
-    product_rows(channel_2_im, triple_2_im, decision_re[0], earlier_large_im[1], earlier_fine_im[1], earlier_ones_im[1]);
-    product_rows(channel_3_re, triple_3_re, decision_re[1], later_large_re[0], later_fine_re[0], later_ones_re[0]);
-    product_rows(channel_3_im, triple_3_im, decision_minus_im[1], later_large_re[1], later_fine_re[1], later_ones_re[1]);
-    product_rows(channel_3_re, triple_3_re, decision_im[1], later_large_im[0], later_fine_im[0], later_ones_im[0]);
-    product_rows(channel_3_im, triple_3_im, decision_re[1], later_large_im[1], later_fine_im[1], later_ones_im[1]);
-  end
-
   always_ff @(posedge clk) begin
     if (phase[2]) begin
       earlier_term_re[0] <= $signed(earlier_large_re[0]) + $signed(earlier_fine_re[0])
@@ -306,7 +295,17 @@ module pcc_remod
   assign current_im = control_im(dec_index);
   assign current_minus_im = control_minus_im(dec_index);
 
+  // every product_rows call sits in this one block, since icarus wakes two always_comb blocks
+  // that call the same task from each other without end
   always_comb begin
+    product_rows(channel_2_re, triple_2_re, decision_re[0], earlier_large_re[0], earlier_fine_re[0], earlier_ones_re[0]);
+    product_rows(channel_2_im, triple_2_im, decision_minus_im[0], earlier_large_re[1], earlier_fine_re[1], earlier_ones_re[1]);
+    product_rows(channel_2_re, triple_2_re, decision_im[0], earlier_large_im[0], earlier_fine_im[0], earlier_ones_im[0]);
+    product_rows(channel_2_im, triple_2_im, decision_re[0], earlier_large_im[1], earlier_fine_im[1], earlier_ones_im[1]);
+    product_rows(channel_3_re, triple_3_re, decision_re[1], later_large_re[0], later_fine_re[0], later_ones_re[0]);
+    product_rows(channel_3_im, triple_3_im, decision_minus_im[1], later_large_re[1], later_fine_re[1], later_ones_re[1]);
+    product_rows(channel_3_re, triple_3_re, decision_im[1], later_large_im[0], later_fine_im[0], later_ones_im[0]);
+    product_rows(channel_3_im, triple_3_im, decision_re[1], later_large_im[1], later_fine_im[1], later_ones_im[1]);
     product_rows(channel_0_re, triple_0_re, current_re, large_re[0], fine_re[0], ones_re[0]);
     product_rows(channel_0_im, triple_0_im, current_minus_im, large_re[1], fine_re[1], ones_re[1]);
     product_rows(channel_0_re, triple_0_re, current_im, large_im[0], fine_im[0], ones_im[0]);

@@ -141,7 +141,7 @@ module pcc_replica
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       step_value[i] = $signed(base_product[i]) >>> cfg_mu_replica;
-      step_round[i] = cfg_mu_replica != 4'd0 && (base_product[i][14:0] & remainder_mask) == remainder_mask;
+      step_round[i] = cfg_mu_replica != 4'd0 && (15'(base_product[i]) & remainder_mask) == remainder_mask;
     end
   end
 

@@ -43,8 +43,14 @@ module pcc_run_ctrl (
   // the deskew rests in its restart state whenever the enable is clear and the gate is open
   assign deskew_restart = !cfg_enable || restart || !lane_rst_n || lane_i_overflow || lane_q_overflow;
 
-  assign gate_enable = cfg_enable || state != IDLE || !any_rst_n;
   assign running = run_start || run_active;
+
+  // The root gate's enable comes straight from a flop, so its gating check at the root starts
+  // from one clock-to-output and not from the far end of the reset and register nets. The gate
+  // follows its conditions one cycle late, which the minimum reset length covers.
+  always_ff @(posedge clk) begin
+    gate_enable <= cfg_enable || state != IDLE || !any_rst_n;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -21,8 +21,7 @@ set_propagated_clock [all_clocks]
 
 set parasitics $::env(MEASURE_PARASITICS)
 if {$parasitics eq "placement"} {
-    set_wire_rc -signal -layer $wire_rc_layer
-    set_wire_rc -clock -layer $clock_wire_rc_layer
+    set_wire_parasitics
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
 } elseif {[file exists $parasitics]} {

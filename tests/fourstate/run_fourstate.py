@@ -33,7 +33,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--power-on", required=True, help="module that drives the power-on reset")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--timeout", type=float, default=1800.0)
+    parser.add_argument("--timeout", type=float, default=600.0)
     args = parser.parse_args()
 
     design = json.load(open(args.design))

@@ -50,8 +50,7 @@ puts "idle power: both runs at clk_core 8.51 ns, lane_i_clk and lane_q_clk 20.0 
 
 set parasitics $::env(MEASURE_PARASITICS)
 if {$parasitics eq "placement"} {
-    set_wire_rc -signal -layer $wire_rc_layer
-    set_wire_rc -clock -layer $clock_wire_rc_layer
+    set_wire_parasitics
     estimate_parasitics -placement
     puts "parasitics: estimated from placement, not extracted"
 } elseif {[file exists $parasitics]} {
