@@ -76,11 +76,6 @@ set wire_layer_values {
 }
 
 # clock tree and repair
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 600
 # flow limits for repair_design only. Liberty allows 2.5 ns edges at the slow corner, which on the
 # die-wide nets cost up to 3 ns a path.
 set repair_max_transition 0.75
