@@ -72,7 +72,7 @@ $(B)/6_dpl.odb: $(B)/6_dpl.inputs
 	$(OPENROAD) flow/detail_place.tcl > $(B)/6_dpl.log 2>&1 || (tail -20 $(B)/6_dpl.log; exit 1)
 
 # clock trees and timing repair
-$(B)/7_cts.inputs: flow/clock_tree.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/6_dpl.odb FORCE
+$(B)/7_cts.inputs: flow/clock_tree.tcl flow/clock_balance.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/6_dpl.odb FORCE
 	$(stamp)
 $(B)/7_cts.odb: $(B)/7_cts.inputs
 	$(OPENROAD) flow/clock_tree.tcl > $(B)/7_cts.log 2>&1 || (tail -20 $(B)/7_cts.log; exit 1)

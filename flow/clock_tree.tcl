@@ -44,6 +44,26 @@ detailed_placement
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 estimate_parasitics -placement
+
+# The builder pads the free branch past the gated one (r11: latest flip-flop 3.107 ns against 2.865),
+# which sets the insertion. Its delay buffers come off one at a time, nearest the flip-flops first,
+# until the two branches end within 0.1 ns.
+source flow/clock_balance.tcl
+set free_pins [branch_clock_pins free_gate.gate_cell]
+set gated_pins [branch_clock_pins root_gate.gate_cell]
+while {1} {
+    set free_latest [latest_clock_arrival $free_pins]
+    set gated_latest [latest_clock_arrival $gated_pins]
+    puts [format "clock tree: free branch %.3f ns, gated branch %.3f ns" $free_latest $gated_latest]
+    set delay_buffers [free_branch_delay_buffers]
+    if {$free_latest - $gated_latest < 0.1 || ![llength $delay_buffers]} break
+    # a named list only, since remove_buffers with no argument takes out every buffer
+    remove_buffers [list [lindex $delay_buffers end]]
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew
 report_corner_slack "clock tree, before repair" $build_dir/7_cts.unrepaired.timing
 
