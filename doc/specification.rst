@@ -592,8 +592,14 @@ Clock trees
 -----------
 
 clk_core enters at the south centre. The root gate and the matched ungated
-gate sit at the root, so both branches see the same insertion. Synthesis adds
-fine gates below the root gate from register enables. The targets at the slow
+gate sit side by side at the root of the tree, so both branches start
+together. The tree builder moves each gate to the centre of the flip-flops
+that it drives, which puts both near the die centre, about 700 um north of the
+pin, at the end of a buffered trunk (r11). Synthesis adds fine gates below the
+root gate from register enables. The builder pads the ungated branch with delay
+buffers to match the gated one, and overshoots, so the flow takes delay
+buffers off the ungated branch again until its last flip-flop is within
+0.1 ns of the gated branch's. The targets at the slow
 corner are 0.6 ns of skew across gated and ungated flip-flops and at most
 2.7 ns of insertion from the port. Each lane clock has its own tree over the
 west strip, with at most 0.5 ns of skew and 2.7 ns of insertion. tx_clk serves

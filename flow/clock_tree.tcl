@@ -8,7 +8,8 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use [get_lib_cells $repair_dont_use]
 
-# root gates beside the clk_core pin, so that the gated and the free branch start together
+# root gates side by side at the clk_core pin, so that the gated and the free branch start together.
+# the tree builder then moves both to the centre of the flip-flops that they drive.
 set block [ord::get_db_block]
 set root_gates [get_cells -of_objects [get_nets clk_core]]
 if {[llength $root_gates] != 2 || [llength [get_cells $root_gates -filter "ref_name == $clock_gate_cell"]] != 2} {
