@@ -176,7 +176,7 @@ check-floorplan-bad:
 	@grep -q "is in no chain" $(B)/check-floorplan-bad.log
 	@grep -q "is listed in chains" $(B)/check-floorplan-bad.log
 	@grep -q "clocked from 'lane_i_clk', not from the core clock" $(B)/check-floorplan-bad.log
-	@grep -q "SCD of ack_crossing.q is driven by nothing" $(B)/check-floorplan-bad.log
+	@grep -q "SCD of ack_crossing.stage2 is driven by nothing" $(B)/check-floorplan-bad.log
 	@grep -q "scan_out.4. is driven by nothing" $(B)/check-floorplan-bad.log
 	@echo "floorplan check rejects the bad case"
 

@@ -71,13 +71,16 @@ proc second_stage {first} {
     return [lindex $found 0]
 }
 
-# synchronizers, named by the first stage of pcc_sync and pcc_reset_sync
+# synchronizers, by the stage1 and stage2 flops of pcc_sync and pcc_reset_sync
 set second_of {}
 set seconds {}
 dict for {domain members} $flops {
     foreach inst $members {
-        if {![regexp {\.stage1(\$.*)?$} [$inst getName]]} continue
+        if {![regexp {^(.*)\.stage1(\$.*)?$} [$inst getName] -> prefix]} continue
         set second [second_stage $inst]
+        if {[string first $prefix.stage2 [$second getName]] != 0} {
+            error "synchronizer [$inst getName] reaches [$second getName], not its own stage2"
+        }
         if {[dict get $domain_of [$second getName]] ne $domain} {
             error "synchronizer [$inst getName] ends in [$second getName] of another domain"
         }

@@ -20,6 +20,12 @@ read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $design_top
 delete t:\$print
 
+# Register variables are split into bits and marked before synthesis. Where a flop's output net has
+# several names, opt_clean then keeps the marked bit, so the flop is named after its own register
+# rather than a net that it drives downstream. A one-bit output port of the top still wins.
+splitnets t:*dff* %x:+\[Q\] w:* %i
+setattr -set rtl_register 1 t:*dff* %x:+\[Q\] w:* %i
+
 # generic synthesis
 synth -top $design_top -flatten -noabc
 opt_clean -purge

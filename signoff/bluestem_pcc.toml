@@ -32,12 +32,10 @@ from = ["rst_core_n", "rst_lane_i_n", "rst_lane_q_n", "rst_tx_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through their synchronizers"
 
-# lane elastic buffers. Synthesis names each register after the wire that it drives, so the
-# pointers appear under the synchronizers' input names.
+# lane elastic buffers
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_i.pointer_sync[*].write_sync.d", "lane_q.pointer_sync[*].write_sync.d",
-        "lane_i.pointer_sync[*].read_sync.d", "lane_q.pointer_sync[*].read_sync.d"]
+from = ["lane_i.write_gray", "lane_q.write_gray", "lane_i.read_gray", "lane_q.read_gray"]
 reason = "6-bit Gray pointers of the lane elastic buffers"
 
 [[crossing]]
@@ -45,21 +43,22 @@ scheme = "qualified"
 from = ["lane_i.buffer*", "lane_q.buffer*"]
 reason = "buffer words are read only behind the synchronized write pointer"
 
-# reference window
+# reference window. The top bit of a Gray count equals the binary count's, so synthesis
+# merges word_gray[11] into word_count[11], and that flop launches the top bit.
 [[crossing]]
 scheme = "synchroniser"
-from = ["ref_window.pointer_sync[*].word_sync.d"]
+from = ["ref_window.word_gray", "ref_window.word_count[11]"]
 reason = "12-bit Gray word pointer of the reference writer"
 
 # register ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.request_crossing.d", "ack_toggle"]
+from = ["ring_node.request_toggle", "regs.ack_toggle"]
 reason = "request and acknowledge toggles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["regs.request_addr", "regs.request_data", "regs.request_write", "ack_data"]
+from = ["ring_node.request_addr", "ring_node.request_data", "ring_node.request_write", "regs.ack_data"]
 reason = "held while the toggle crosses"
 
 # coverage exclusions
