@@ -26,8 +26,10 @@ delete t:\$print
 splitnets t:*dff* %x:+\[Q\] w:* %i
 setattr -set rtl_register 1 t:*dff* %x:+\[Q\] w:* %i
 
-# generic synthesis
-synth -top $design_top -flatten -noabc
+# generic synthesis. Read registers stay ahead of the tables that they address, since merged into a read
+# port they move behind it and pull the table into the path before them (the slicer's decision index
+# and the remodulator's row controls, -0.482 ns placed with them merged, -0.390 ns without).
+synth -top $design_top -flatten -noabc -nordff
 opt_clean -purge
 
 # registers keep their rtl names
