@@ -22,7 +22,6 @@ extract_routed $build_dir/9_eco.routed.spef
 report_corner_slack "route, before the eco" $build_dir/9_eco.before.timing
 
 remove_fillers
-global_route -start_incremental
 repair_design -max_wire_length $repair_max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations
 # scan_en free, so that the shift links get hold repair as well
@@ -33,8 +32,9 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# every signal wire is routed again from the guides. The router cannot read back some of its own
-# off-grid pin jogs (DRT-1010), so an incremental route of the changed nets alone stops.
+# every signal wire is routed again, global route included. An incremental route of the changed nets
+# stopped on pin jogs that the router could not read back (DRT-1010), and an incremental global route
+# of every net stopped on congestion that a full one does not meet (GRT-0232, r14).
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -45,7 +45,11 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/9_eco.congestion.rpt
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/9_eco.congestion.rpt
 
 filler_placement $fill_cells
 global_connect
