@@ -59,11 +59,12 @@ scan bits            domain       flip-flops per chain
 1                    lane_q_clk   451
 2                    tx_clk       112
 3                    ring_clk     101
-4 to 15              clk_core     694 or 695
+4 to 15              clk_core     691 or 692
 ==================== ============ =============================
 
-The chains are stitched by location after placement. A listing of every
-chain in order is written to ``build/bluestem_pcc/scan_chains.txt``.
+The counts are those of run r14. The chains are stitched by location after
+placement. A listing of every chain in order is written to
+``build/bluestem_pcc/scan_chains.txt``.
 
 Bring-up sequence
 -----------------

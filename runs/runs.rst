@@ -152,6 +152,105 @@ otherwise. Records of the runs that decided something are beside this table.
      - 0
      - 0 (router)
      - full-pass.rst
+   * - r10
+     - 71ac789 less the remodulator's product-block change, 12 taps
+     - detailed placement
+     - 81,087
+     - not measured
+     - -1.251
+     - -441.7
+     - not run
+     - not run
+     - not run
+     - second-pass.rst
+   * - r11
+     - 71ac789, 12 taps
+     - clock tree (stopped in global route)
+     - 81,112
+     - not measured
+     - -1.207 (tree)
+     - -105.9
+     - +0.038 (fast)
+     - not run
+     - not run
+     - second-pass.rst
+   * - r11b
+     - as r11, ``synth -booth -arith_tree``
+     - detailed placement
+     - not counted
+     - not measured
+     - -1.926
+     - -829.7
+     - not run
+     - not run
+     - not run
+     - second-pass.rst
+   * - r12
+     - 473246f, 12 taps
+     - detailed route (stopped in the ECO)
+     - 81,112
+     - not measured
+     - -1.763 (global route)
+     - -390.8
+     - +0.005 (fast)
+     - 0
+     - not run
+     - second-pass.rst
+   * - r13
+     - 4ba1514, 12 taps
+     - detailed placement
+     - 81,106
+     - 1,467,400
+     - -0.482
+     - -46.6
+     - not run
+     - not run
+     - not run
+     - second-pass.rst
+   * - r13 route
+     - as r13
+     - global route, detailed route
+     - 81,106
+     - not measured
+     - -1.489 (global route); -0.421 (extracted, nominal)
+     - -298.3; -8.0
+     - -0.021 (fast, global route)
+     - 0
+     - 0 (router)
+     - second-pass.rst
+   * - r13 eco
+     - as r13
+     - ECO, final, GDS, sign-off
+     - 81,106
+     - not measured
+     - -0.457 (extracted, nominal); -0.351 (sign-off)
+     - -5.4; -2.6 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - second-pass.rst
+   * - r14
+     - 4b7e067, 12 taps
+     - detailed placement
+     - 81,137
+     - 1,464,677
+     - -0.390
+     - -14.8
+     - not run
+     - not run
+     - not run
+     - second-pass.rst
+   * - r14 route
+     - as r14
+     - global route, detailed route (first ECO stopped, GRT-0232)
+     - 81,137
+     - not measured
+     - -1.592 (global route); -0.984 (extracted, nominal)
+     - -321.6; -8.5
+     - -0.026 (fast, global route)
+     - 0
+     - 0 (router)
+     - second-pass.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

@@ -13,41 +13,52 @@ clocks, in two modes (func, shift).
 
 ![routed layout](doc/layout.png)
 
-The design is **not signed off**. It has been routed to GDS with no DRC
-violation and a clean LVS, but clk_core misses setup at the slow corner once
-the wires are extracted, and the core clock tree misses its insertion target.
-The RTL is not frozen. The layout figures come from run r9 (flow of commit a75a168, RTL of commit 705d64a) and its sign-off run, the bench figures from commit 8bd3713; the runs are in runs/.
+The design is **not signed off**. Run r13 (commit 4ba1514) went from a clean
+build to GDS, and sign-off on it passes every check but three: setup at the slow
+corner misses by 0.351 ns on 16 endpoints, all on one slicer path, ten SRAM
+read-data pins and the root buffers of the gated clock nets are over their
+capacitance and fanout limits, and the `rtl` check reports differences that
+the gate simulations and `equiv` do not. DRC and LVS are clean. The slicer path is the one
+that synthesis now keeps short (`synth -nordff`, commit 4b7e067), which
+placed within the 5% mark in run r14; r14 has not yet been taken to GDS. The
+core scan chains are longer than 600 flip-flops, which the chain count and the
+one-domain rule do not allow at this size. The RTL is not frozen. The runs are
+in runs/.
 
 ## Targets and measured figures
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, func, slow corner | 0 ns or better | -3.737 ns, 1,067 endpoints (root gate enable -3.74, far-end path -1.9) | sign-off on r9 |
-| clk_core at placement | -0.43 ns or better | -0.104 ns on LEF wire values; -4.19 ns with wires scaled to the extraction | trial-4, r8 |
-| hold, both modes, all corners | 0 ns or better | met | sign-off on r9 |
-| output setup (east decisions) | 0 ns or better | -0.223 ns at dec_soft_q[7] | sign-off on r9 |
-| DRC, LVS | clean | DRC and LVS clean before the ECO (trial-4 route); after the ECO LVS clean, DRC 89,651 minimum-area and 5 spacing faults from the ECO's rerouting | full-pass, sign-off on r9 |
-| antennas | none | 18 nets after the ECO | sign-off on r9 |
-| core skew, insertion | 0.6 ns, 2.7 ns | 0.480 ns, 2.829 ns | check-clock-skew on r9 |
-| lane skew, insertion | 0.5 ns, 2.7 ns | I 0.097 / 1.029 ns, Q 0.062 / 1.101 ns | check-clock-skew on r9 |
-| Gray-bus spread, per bit | 1.5 ns, 6.0 ns | largest spread 0.342 ns, slowest bit 1.023 ns | check-gray-bus on r9 |
-| idle power | 15% of full load | 2.31% (4.712 mW against 204.357 mW, both with clk_core 8.51 ns, lanes 20 ns, tx_clk 40 ns; macros excluded) | check-idle-power on r9 |
-| static IR drop | 3% per rail | 0.069%, fed over every TopMetal1 strap (the chip's feed points are not modelled) | sign-off ir on r9 |
-| decision to tap | 8 cycles | 7 cycles at most in all 12 runs (4,538 decisions with ADAPT_EN in ring_capture alone), assertion silent | check-tap-latency |
+| clk_core setup, func, slow corner | 0 ns or better | -0.351 ns, 16 of 19,347 endpoints, all on the slicer's decision path | sign-off on r13 |
+| clk_core at placement | -0.43 ns or better | -0.390 ns (r14), -0.482 ns (r13), on wires scaled to the extraction | r14, r13 |
+| hold, both modes, all corners | 0 ns or better | met | sign-off on r13 |
+| port budgets | as the interface table | met | sign-off on r13 |
+| DRC, LVS | clean | DRC 0 violations of 862 rules; LVS clean (253,611 instances, 108,384 nets) | sign-off on r13 |
+| routing, antennas | no fault | none | sign-off on r13 |
+| slew, capacitance, fanout | Liberty limits | slew met; 10 SRAM read-data pins up to 90.25 fF against 64; fanout 32 and 16 at 29 gated-clock root buffers against 8 | sign-off on r13 |
+| core skew, insertion | 0.6 ns, 2.7 ns | 0.527 ns, 2.636 ns | check-clock-skew on r13 |
+| lane skew, insertion | 0.5 ns, 2.7 ns | I 0.109 / 1.056 ns, Q 0.081 / 1.094 ns | check-clock-skew on r13 |
+| Gray-bus spread, per bit | 1.5 ns, 6.0 ns | largest spread 0.423 ns, slowest bit 1.071 ns | check-gray-bus on r13 |
+| idle power | 15% of full load | 2.54% (5.253 mW against 206.909 mW, both with clk_core 8.51 ns, lanes 20 ns, tx_clk 40 ns; macros excluded) | check-idle-power on r13 |
+| power, workload, typical corner | none | 88.78 mW | sign-off power on r13 |
+| static IR drop | 3% per rail | 0.078%, fed over every TopMetal1 strap (the chip's feed points are not modelled) | sign-off ir on r13 |
+| decision to tap | 8 cycles | 7 cycles at most in all 12 runs, assertion silent | check-tap-latency, commit 4ba1514 |
 | throughput | 58.4 Msps or more | 58.47 Msps | bench run workload |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff mutants, 8bd3713 |
-| coverage | 90% of lines and branches | 99.62%, 98.32% | signoff coverage, 8bd3713 |
-| gate simulation | every run on both netlists | passes | sign-off gatesim on r9 |
-| crossings | every crossing listed, with its structure | passes | sign-off crossings on r9 |
-| scan chains | 16, one domain each, at most 600 | 16, one domain each, core chains 694 and 695 | check-floorplan on r9 |
-| scan shift | every chain, both directions | passes: 16 chains, 9,452 flip-flops, 759 cycles at 40 ns; the bad netlist is rejected | check-scan-shift on r9 |
-| four-state simulation | no unknown control output after reset | not simulated: Icarus cannot elaborate the RTL | check-fourstate |
-| cells | 31,000 planned, ceiling 62,000 locked | 81,047 logic cells at REPLICA_TAPS = 12 (sign-off size passes) | r9 |
-| starting utilization | 52% within 0.5 points | 52.02% | check-floorplan on r9 |
-| outline | 3:2 landscape | die 2,490.72 x 1,660.48 um, core 2,440.80 x 1,610.28 um | r9 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off on r13 |
+| coverage | 90% of lines and branches | 99.62%, 98.32% | sign-off on r13 |
+| gate simulation | every run on both netlists | passes | sign-off gatesim on r13 |
+| crossings | every crossing listed, with its structure | passes | sign-off crossings on r13 |
+| scan chains | 16, one domain each, at most 600 | 16, one domain each, core chains 694 and 695 | check-floorplan on r13 |
+| scan shift | every chain, both directions | passes: 16 chains, 9,454 flip-flops; the bad netlist is rejected | check-scan-shift on r13 |
+| four-state simulation | no unknown control output after reset | passes, no unknown output after reset; the run without reset is rejected | check-fourstate, commit 4ba1514 |
+| cells | 31,000 planned, ceiling 62,000 locked | 81,106 logic cells at REPLICA_TAPS = 12 (sign-off size passes) | r13 |
+| starting utilization | 52% within 0.5 points | 52.04% | check-floorplan on r13 |
+| outline | 3:2 landscape | die 2,492.64 x 1,661.76 um, core 2,442.72 x 1,610.28 um | r13 |
 
 Timing is clk_core in func at the slow corner with scan flip-flops, clock
-gates, 5% derate and 3% uncertainty.
+gates, 5% derate and 3% uncertainty. Figures marked r13 come from the sign-off
+of run r13 (`make` at commit 4ba1514, runs/second-pass.rst). SRAM timing rests
+on the kit's Liberty views of the macros.
 
 ## Tools
 
@@ -83,45 +94,40 @@ bad input.
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | table of runs and their records |
-| tools/ | generator of the sine table in pcc_pkg |
+| tools/ | generator of the sine table in pcc_pkg, wire estimate against extraction |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Timing. On extracted wires clk_core misses setup at the slow corner
-  (-3.737 ns at the slow corner after the ECO, run r9). The flow's wire estimate, from the LEF's layer values, gives
-  about half the capacitance that the extraction finds, so placement, the
-  tree and global routing repaired too little, and the placed figure that met
-  the 5% mark (-0.104 ns) does not hold: with the estimate scaled to the
-  extraction the same flow places at -4.19 ns. The closing ECO recovers most
-  of it on the extracted routing. What is left is long die-wide nets (run
-  start, configuration registers, the lane read multiplexers) and the
-  far-end path (runs/full-pass.rst). Closing it needs the scaled estimate in
-  every stage, a clock tree tuned on it, and register copies near the far
-  ends of the die-wide nets.
-- Clock tree. Core insertion is above 2.7 ns: the tree builder pads the
-  ungated branch to match the gated one, and the repeater distance that
-  brought the insertion under the target was chosen on the underestimated
-  wires.
+- Timing. On r13 sixteen endpoints miss by up to 0.351 ns, all on the
+  slicer's decision path, where synthesis had merged the decision index
+  register into the read ports of the constant tables and the table decode
+  joined the slicer's squares and comparisons in one cycle. Synthesis now keeps
+  those registers ahead of the tables (commit 4b7e067), and r14 placed at
+  -0.390 ns against -0.482 ns for r13. r14's first closing ECO stopped on
+  congestion in an incremental global route (GRT-0232); the ECO now routes
+  globally in full, and r14 has not yet been signed off.
+- Electrical. Ten SRAM read-data pins drive up to 90.25 fF against the
+  macros' 64 fF limit, and the root buffers of 29 gated clock nets drive 16
+  or 32 loads against 8; the tree builder holds only the leaves to the
+  cluster size.
+- `rtl` check. Sign-off reports 16 outputs and 1,788 registers as different
+  from the RTL, and 494 RTL registers without a partner, mostly table and
+  memory words that synthesis widened. The final netlist passes `equiv`
+  against the synthesized one and every gate simulation. Naming registers
+  after their RTL variables (commit 4ba1514) did not change the result, and the
+  cause is not known.
 - Scan chains. The 12 core chains hold 694 and 695 flip-flops against 600.
-  8,338 core flip-flops would need 14 chains, and the domain map gives the
-  core 12 of the 16.
-- Four-state simulation. Icarus Verilog 13 cannot elaborate three constructs
-  of the RTL (an unpacked array argument of a function in `pcc_equalizer`, a
-  variable bank index in a port connection of `pcc_ref_window`, a variable
-  index on the left of a part select in `pcc_replica`), so the check fails
-  without simulating.
-- `rtl` check. Sign-off reports outputs of `pcc_dec_out` and lane read
-  registers as different from the RTL, and 503 RTL registers without a
-  partner; the cause was not found. `equiv` (final against synthesized)
-  passes.
-- Size. 81,047 logic cells at the smallest replica length (12), 2.6 times the
-  planned 31,000, within the locked ceiling. General multipliers of 12 to 17
-  bits dominate.
-- RTL freeze has not been declared: the timing and four-state misses may still
-  call for RTL changes. Current outline: die 2,490.72 x 1,660.48 um, core
-  2,440.80 x 1,610.28 um.
+  With one domain per chain, the lane, transmit and ring domains take four of
+  the 16 chains, and 12 chains of 600 hold 7,200 of the core's 8,338
+  flip-flops, so the targets cannot all hold at this size.
+- Size. About 81,100 logic cells at the smallest replica length (12), 2.6
+  times the planned 31,000, within the locked ceiling. General multipliers of
+  12 to 17 bits dominate.
+- RTL freeze has not been declared, because r14's timing after routing is not
+  known yet. Current outline: die 2,492.64 x 1,661.76 um, core 2,442.72 x
+  1,610.28 um.
 - No far-end timing recovery: a far end whose symbol clock differs from the
   transmit clock walks out of the equalizer span (doc/design_review.rst, C1).
 - Weaknesses without a failing run: the first pair of a run is sometimes one
