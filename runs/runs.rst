@@ -251,6 +251,17 @@ otherwise. Records of the runs that decided something are beside this table.
      - 0
      - 0 (router)
      - second-pass.rst
+   * - r14 eco
+     - as r14, ECO of 9b77e6f
+     - ECO with a full global route, final, GDS
+     - 81,137
+     - not measured
+     - -1.567 (extracted, nominal)
+     - -12.2
+     - +0.022 (fast)
+     - 0
+     - 0 (router)
+     - second-pass.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

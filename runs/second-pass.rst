@@ -169,4 +169,14 @@ destruction of every wire:
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 Since every wire is routed again in any case, the ECO now runs a full global
-route with the routing stage's layer adjustments (commit 9b77e6f).
+route with the routing stage's layer adjustments (commit 9b77e6f). With it r14
+went to GDS (52 minutes from the routed database, detailed routing clean, one
+antenna net repaired), but the extraction after the ECO read -1.567 ns on 45
+endpoints, all in the first replica pair's product sum
+(``replica.g_pair[0].u_pair.row_fine_re[0]`` to ``product[20]``, 37 levels),
+although the repair had reached +0.013 ns on the routing it started from. The
+full global route gives the nets new guides, so the repair's picture of the
+wires no longer holds, which the incremental route of r13 kept. r14 was not
+signed off, since r13 is the better database. The next ECO should route only
+the nets that it changes, now that the loss of the router's patches, which
+had stopped that before (DRT-1010), is understood.

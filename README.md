@@ -20,7 +20,9 @@ read-data pins and the root buffers of the gated clock nets are over their
 capacitance and fanout limits, and the `rtl` check reports differences that
 the gate simulations and `equiv` do not. DRC and LVS are clean. The slicer path is the one
 that synthesis now keeps short (`synth -nordff`, commit 4b7e067), which
-placed within the 5% mark in run r14; r14 has not yet been taken to GDS. The
+placed within the 5% mark in run r14. r14 reached GDS, but its closing ECO
+left -1.567 ns in the replica's product sums, so r13 remains the signed-off
+database. The
 core scan chains are longer than 600 flip-flops, which the chain count and the
 one-domain rule do not allow at this size. The RTL is not frozen. The runs are
 in runs/.
@@ -106,8 +108,10 @@ Each miss stands in `signoff/pending` with its figure.
   joined the slicer's squares and comparisons in one cycle. Synthesis now keeps
   those registers ahead of the tables (commit 4b7e067), and r14 placed at
   -0.390 ns against -0.482 ns for r13. r14's first closing ECO stopped on
-  congestion in an incremental global route (GRT-0232); the ECO now routes
-  globally in full, and r14 has not yet been signed off.
+  congestion in an incremental global route (GRT-0232). The ECO now routes
+  globally in full, which took r14 to GDS, but the new guides undid the
+  repair: -1.567 ns on 45 endpoints in the first replica pair's product sum.
+  The next ECO should reroute only the nets that it changes.
 - Electrical. Ten SRAM read-data pins drive up to 90.25 fF against the
   macros' 64 fF limit, and the root buffers of 29 gated clock nets drive 16
   or 32 loads against 8; the tree builder holds only the leaves to the
@@ -125,8 +129,8 @@ Each miss stands in `signoff/pending` with its figure.
 - Size. About 81,100 logic cells at the smallest replica length (12), 2.6
   times the planned 31,000, within the locked ceiling. General multipliers of
   12 to 17 bits dominate.
-- RTL freeze has not been declared, because r14's timing after routing is not
-  known yet. Current outline: die 2,492.64 x 1,661.76 um, core 2,442.72 x
+- RTL freeze has not been declared, because the timing after routing is not
+  closed yet and may still call for RTL changes in the replica's product sums. Current outline: die 2,492.64 x 1,661.76 um, core 2,442.72 x
   1,610.28 um.
 - No far-end timing recovery: a far end whose symbol clock differs from the
   transmit clock walks out of the equalizer span (doc/design_review.rst, C1).
