@@ -14,18 +14,17 @@ clocks, in two modes (func, shift).
 ![routed layout](doc/layout.png)
 
 The design is **not signed off**. Run r13 (commit 4ba1514) went from a clean
-build to GDS, and sign-off on it passes every check but three: setup at the slow
-corner misses by 0.351 ns on 16 endpoints, all on one slicer path, ten SRAM
-read-data pins and the root buffers of the gated clock nets are over their
+build to GDS, and sign-off on it passes every check but three: setup at the
+slow corner misses by 0.351 ns on 16 endpoints, all on one slicer path, ten
+SRAM read-data pins and the root buffers of the gated clock nets are over their
 capacitance and fanout limits, and the `rtl` check reports differences that
-the gate simulations and `equiv` do not. DRC and LVS are clean. The slicer path is the one
-that synthesis now keeps short (`synth -nordff`, commit 4b7e067), which
-placed within the 5% mark in run r14. r14 reached GDS, but its closing ECO
-left -1.567 ns in the replica's product sums, so r13 remains the signed-off
-database. The
-core scan chains are longer than 600 flip-flops, which the chain count and the
-one-domain rule do not allow at this size. The RTL is not frozen. The runs are
-in runs/.
+the gate simulations and `equiv` do not. DRC and LVS are clean. Synthesis now
+keeps the slicer path short (`synth -nordff`, commit 4b7e067), and run r14
+placed within the 5% mark with it. r14 reached GDS, but its closing ECO left
+-1.567 ns in the replica's product sums, so r13 remains the best routed
+database. The core scan chains are longer than 600 flip-flops, which the chain
+count and the one-domain rule do not allow at this size. The RTL is not
+frozen. The runs are in runs/.
 
 ## Targets and measured figures
 
