@@ -95,7 +95,7 @@ $(B)/9_route.spef: flow/extract.tcl $(CONFIG) $(B)/9_route.odb
 	mv $@.new $@
 
 # closing eco against the extracted routing
-$(B)/9_eco.inputs: flow/eco.tcl flow/clock_slew.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/9_route.odb $(B)/9_route.spef FORCE
+$(B)/9_eco.inputs: flow/eco.tcl flow/clock_slew.tcl flow/weak_drivers.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/9_route.odb $(B)/9_route.spef FORCE
 	$(stamp)
 $(B)/9_eco.odb: $(B)/9_eco.inputs
 	$(OPENROAD) flow/eco.tcl > $(B)/9_eco.log 2>&1 || (tail -20 $(B)/9_eco.log; exit 1)

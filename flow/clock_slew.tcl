@@ -2,9 +2,10 @@
 # 150 ps that it allows at the typical corner (154.95 ps; 172 ps at the slow corner on the flow's
 # extraction), on a leaf net of 340 um that a buf_16 drives. The split buffers of the clock-tree stage
 # become buf_16 (they were buf_8 on spans up to 640 um), and then each clock net with a flip-flop's
-# clock pin over the limit at the slow corner (clock gates aside) moves the far half of its loads, along the net's
-# longer side, behind a buffer of its own at that half's centre. On r19 with a limit of 0.15 ns this
-# split two nets, and the worst flip-flop clock pin went from 0.172 to 0.157 ns on the estimate.
+# clock pin over the limit at the slow corner (clock gates aside) moves its far loads behind a buffer
+# of their own at their centre. The far loads are those beyond the widest gap in distance from the
+# driver. r20 split at half the loads, which left one of a group of four 270 um away on the driver
+# (153.57 ps at sign-off).
 proc upsize_split_clock_buffers {buffer_cell} {
     set master [[ord::get_db] findMaster $buffer_cell]
     set upsized 0
@@ -25,9 +26,9 @@ proc split_slow_clock_nets {limit buffer_cell} {
         foreach iterm [$net getITerms] {
             # flip-flops only: a clock gate's pin leads a whole gated tree, and moving it behind a
             # buffer shifted that tree's arrivals (r20: hold -0.073 ns on 57 endpoints after routing)
-            set master [[$iterm getInst] getMaster]
-            if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![$master isSequential] || \
-                    [string match *lgcp* [$master getName]]} continue
+            set load_master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![$load_master isSequential] || \
+                    [string match *lgcp* [$load_master getName]]} continue
             set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {![llength $pin]} { error "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] not found" }
             if {[get_property $pin slew_max] > $limit} { dict set nets [$net getName] $net }
@@ -45,14 +46,16 @@ proc split_slow_clock_nets {limit buffer_cell} {
         }
         if {$driver eq "" || [llength $loads] < 2} continue
         lassign [$driver getLocation] driver_x driver_y
-        set xs [lmap load $loads {lindex $load 0}]
-        set ys [lmap load $loads {lindex $load 1}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set origin [expr {$axis == 0 ? $driver_x : $driver_y}]
-        set sorted [lsort -command [list apply {{axis origin a b} {
-            expr {abs([lindex $a $axis] - $origin) - abs([lindex $b $axis] - $origin) > 0 ? 1 : -1}}} $axis $origin] $loads]
-        set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set sorted [lsort -real -index 3 [lmap load $loads {
+            list {*}$load [expr {abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y)}]
+        }]]
+        set split 1
+        set widest -1
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            set gap [expr {[lindex $sorted $index 3] - [lindex $sorted [expr {$index - 1}] 3]}]
+            if {$gap > $widest} { set widest $gap; set split $index }
+        }
+        set far [lrange $sorted $split end]
         set sum_x 0
         set sum_y 0
         foreach load $far { incr sum_x [lindex $load 0]; incr sum_y [lindex $load 1] }

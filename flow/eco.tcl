@@ -45,6 +45,8 @@ proc cell_states {block} {
     return $states
 }
 set before [cell_states $block]
+source flow/weak_drivers.tcl
+buffer_weak_drivers 0.1 0.35 sg13g2_buf_4
 source flow/clock_slew.tcl
 upsize_split_clock_buffers sg13g2_buf_16
 split_slow_clock_nets $eco_clock_slew_limit sg13g2_buf_16

@@ -333,9 +333,9 @@ otherwise. Records of the runs that decided something are beside this table.
      - GDS, sign-off
      - 81,137
      - not measured
-     - -0.187 (placed); -0.323 (tree); -1.141 (global route); R20ROUTE
-     - -1.4; -3.7; -151.0; R20TNS
-     - R20HOLD
+     - -0.187 (placed); -0.323 (tree); -1.141 (global route); -0.287 (routed, extracted); -0.090 (final, extracted); -0.0386 (sign-off)
+     - -1.4; -3.7; -151.0; -0.5; -0.1; -0.04
+     - +0.029 (fast, final)
      - none
      - 0 (router)
      - third-pass.rst
