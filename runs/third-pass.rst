@@ -162,3 +162,35 @@ Against r13, the ports all have a buffer (port_buffers passes), no clock
 buffer drives more than 8 pins (fanout passes), and 1 pin is over its
 capacitance limit instead of 10. The clock transition fault is new: a leaf net
 of the tree builder spans 340 um under one buf_16 (172 ps at the slow corner).
+
+Run r20 to GDS and sign-off
+---------------------------
+
+r20 (``make gds``, flow of commit d5e4c0f, 8 threads) shares r19's netlist
+and placement and adds the removal of rebuffer runs at the clock-tree and
+global-route stages. Extracted before the ECO it read -0.287 ns on
+3 endpoints, and after the ECO -0.090 ns on 2 on the flow's extraction.
+``signoff run signoff/bluestem_pcc.toml -D run=r20``:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.038585 ns (at least 0),
+                      replica.g_pair[0].u_pair.row_large_re[0]$_DFFE_PP_/Q to
+                      replica.g_pair[0].u_pair.product[20]$_DFFE_PP_/D; 1 of 19267 endpoints miss
+   FAIL  clocks       slew/func/typ_1p20V_25C: 153.57 ps (at most 150),
+                      replica.line_index[3]$_DFFE_PP_/CLK; 1 of 9415 pins over
+   OPEN  rtl          1405 of 9523 registers' next states differ from the RTL
+   PASS  electrical, drc (3256 s), lvs, routing, antenna, gatesim, equiv, power (87.785 mW), ir
+         and every other check
+
+Both misses had one cause each, read from the reports:
+
+- The worst path ran through ``_202192_`` (``sg13g2_xor2_1``, the only size
+  of the cell) into a 47 fF net, at a transition of 0.63 ns and a delay of
+  0.62 ns. Setup repair by sizing cannot mend a cell that has no stronger
+  size, and the ECO does no buffering.
+- The ECO's clock split found the leaf net ``clknet_3_2__leaf__157655_`` over
+  its limit. Its driver stands about 270 um from four of its six flip-flops
+  (``replica.line_index[0..3]``) and 70 um from the other two. The split
+  moved the farther half of the loads, three of the four, and left
+  ``line_index[3]`` alone on the long wire.
