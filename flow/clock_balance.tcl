@@ -24,6 +24,28 @@ proc branch_clock_pins {gate_name} {
     return $pins
 }
 
+# The builder buffers clk_core on its way to the two root gates, which stand beside the pin (two buf_16
+# levels, 0.29 ns of r20's 2.85 ns insertion, the same for every flip-flop). The tree buffers between the
+# pin and a gate come off, so that the pin drives the gate itself. The free branch's delay buffers stay
+# for the balancing below.
+proc remove_root_buffers {gate_name} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set net [[[$block findInst $gate_name] findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        lappend buffers [$inst getName]
+        set net [[$inst findITerm A] getNet]
+    }
+    if {![llength $buffers]} { error "no tree buffer between the clock pin and $gate_name" }
+    puts "clock tree: [join $buffers {, }] taken out ahead of $gate_name"
+    # a named list only, since remove_buffers with no argument takes out every buffer
+    remove_buffers {*}$buffers
+}
+
 # latest propagated clk_core arrival over a list of clock pins, in ns
 proc latest_clock_arrival {pins} {
     sta::find_timing_cmd 1

@@ -42,6 +42,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -repair_clock_nets
 source flow/clock_balance.tcl
+remove_root_buffers root_gate.gate_cell
 split_clock_fanout $cts_cluster_size $cts_split_buffer
 detailed_placement
 
