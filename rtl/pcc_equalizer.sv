@@ -381,9 +381,16 @@ module pcc_equalizer (
 
   // rounding constants, held in registers as the step size is static during a run
   always_ff @(posedge clk) begin
-    half_step <= cfg_mu_eq == 4'd0 ? 32'd0 : 32'd1 << (cfg_mu_eq - 4'd1);
     half_step_low <= ~(cfg_mu_eq == 4'd0 ? 32'd0 : 32'd1 << (cfg_mu_eq - 4'd1));
     half_step_plus <= (cfg_mu_eq == 4'd0 ? 32'd0 : 32'd1 << (cfg_mu_eq - 4'd1)) + 32'd1;
+  end
+
+  // kept, since synthesis would merge half_step_minus[0] into half_step[0] and the upper bits of
+  // half_step_minus into one flop, and the merged flops then have no partner in the RTL for the
+  // register-by-register comparison of sign-off
+  (* keep *)
+  always_ff @(posedge clk) begin
+    half_step <= cfg_mu_eq == 4'd0 ? 32'd0 : 32'd1 << (cfg_mu_eq - 4'd1);
     half_step_minus <= -(cfg_mu_eq == 4'd0 ? 32'd0 : 32'd1 << (cfg_mu_eq - 4'd1));
   end
 

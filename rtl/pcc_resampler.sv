@@ -54,9 +54,6 @@ module pcc_resampler (
   logic signed [11:0] x0_delay_im [4];
   logic [9:0]         u_launch;
   logic [9:0]         u_delay [4];
-  logic               first_select;
-  logic               second_select;
-  logic               third_select;
   logic [63:0]        first_terms;
   logic [63:0]        second_terms;
   logic [63:0]        third_terms;
@@ -198,25 +195,19 @@ module pcc_resampler (
   always_ff @(posedge clk) begin
     if (late_clear) begin
       stage_valid <= '0;
-      first_select <= 1'b0;
-      second_select <= 1'b0;
-      third_select <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[7:1], launch};
-      first_select <= launch;
-      second_select <= stage_valid[2];
-      third_select <= stage_valid[4];
     end
   end
 
   // three multiplies, each taking the real part and then the imaginary part
   // each is reduced to carry-save form in one cycle and added in the next
-  assign first_terms = product_terms(18'(first_select ? c3_re : c3_im), {2'b00, u_launch},
-                                     32'(first_select ? c2_re : c2_im) <<< 10);
+  assign first_terms = product_terms(18'(stage_valid[1] ? c3_re : c3_im), {2'b00, u_launch},
+                                     32'(stage_valid[1] ? c2_re : c2_im) <<< 10);
   assign second_terms = product_terms(18'(t1), {2'b00, u_delay[1]},
-                                      32'(second_select ? c1_delay_re[1] : c1_delay_im[1]) <<< 10);
+                                      32'(stage_valid[3] ? c1_delay_re[1] : c1_delay_im[1]) <<< 10);
   assign third_terms = product_terms(18'(t2), {2'b00, u_delay[3]},
-                                     32'(third_select ? x0_delay_re[3] : x0_delay_im[3]) <<< 11);
+                                     32'(stage_valid[5] ? x0_delay_re[3] : x0_delay_im[3]) <<< 11);
 
   always_ff @(posedge clk) begin
     {first_sum, first_carry} <= first_terms;
