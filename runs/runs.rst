@@ -350,6 +350,17 @@ otherwise. Records of the runs that decided something are beside this table.
      - not measured
      - not run
      - third-pass.rst
+   * - r22
+     - bfd9f20; r20's route, ECO of dfe9591
+     - GDS, sign-off
+     - 81,137
+     - 1,601,139 (final)
+     - -0.287 (routed, extracted); +0.086 (ECO, placed); +0.075 (final, extracted); +0.127 (sign-off)
+     - -0.5; 0; 0; 0
+     - +0.035 (fast, final); +0.027 (sign-off)
+     - none
+     - 0 (router, sign-off)
+     - third-pass.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

@@ -194,3 +194,84 @@ Both misses had one cause each, read from the reports:
   (``replica.line_index[0..3]``) and 70 um from the other two. The split
   moved the farther half of the loads, three of the four, and left
   ``line_index[3]`` alone on the long wire.
+
+Closing ECO on r20's route (r22)
+--------------------------------
+
+The ECO now gives each cell on a path within 0.1 ns of failing that has no
+stronger size and a transition over 0.35 ns a ``sg13g2_buf_4`` beside it,
+which drives the net in its place (``flow/weak_drivers.tcl``). The clock
+split moves the loads beyond the widest gap in distance from the driver. On
+r20's routed database (run r22, commit dfe9591):
+
+.. code-block:: text
+
+   weak drivers: _118790_ of _202192_ (sg13g2_xor2_1) now driven by a sg13g2_buf_4
+   weak drivers: _118761_ of _202148_ (sg13g2_xnor2_1) now driven by a sg13g2_buf_4
+   clock slew: clknet_3_2__leaf__157655_, 4 of 6 loads behind clkbuf_slew_0
+   eco, placed: slow setup, WNS 0.086 ns, TNS 0.000 ns, 0 failing endpoints
+   eco: 2830 nets of 108659 to route again
+   final: slow setup, WNS 0.075 ns, TNS 0.000 ns, 0 failing endpoints
+   final: fast hold, WNS 0.035 ns, TNS 0.000 ns, 0 failing endpoints
+
+The split function also took the buffer's master from a variable that the
+loop over clock pins overwrote with each load's master. On r20 the last pin
+read happened to be on a ``sg13g2_buf_16``, so the split buffer came out
+right; it now has a variable of its own.
+
+``signoff run signoff/bluestem_pcc.toml -D run=r22``:
+
+.. code-block:: text
+
+   slack setup/func/slow_1p08V_125C pass 0.12684 ns (at least 0),
+         slicer.magnitude_x[11]$_DFFE_PP_/Q to slicer.dec_point_im[4]$_DFFE_PP_/D
+   slack hold/func/fast_1p32V_m40C pass 0.027312 ns (at least 0),
+         ref_window.word_addr[4]$_DFFE_PP_/Q to ref_window.bank_macro[3].sram.macro/A_ADDR[4]
+   clocks slew/func/typ_1p20V_25C pass 110.81 ps (at most 150),
+         ref_window.write_symbol_addr[6]$_SDFFE_PN0P_/CLK; 0 of 9415 pins over
+   electrical capacitance/func/slow_1p08V_125C pass 0 pins over;
+         worst capture.bank_macro[1].sram.macro/A_DOUT[12] 54.33 fF (at most 64)
+   PASS  drc (862 rules, 3357 s), lvs (256355 instances, 109339 nets), routing, antenna,
+         gatesim, equiv, power (87.78 mW), ir (0.087%) and every other check
+   OPEN  rtl          1405 of 9523 registers' next states differ from the RTL
+
+``slack`` and ``clocks`` were reported as failed only because their pending
+rows had nothing left under them; the rows were removed.
+
+==================== ============ ============ ============
+figure               r19          r20          r22
+==================== ============ ============ ============
+setup, sign-off      -0.712 ns    -0.0386 ns   +0.127 ns
+hold, sign-off       met          +0.033 ns    +0.027 ns
+clock transition     154.95 ps    153.57 ps    110.81 ps
+pins over capacit.   1            0            0
+==================== ============ ============ ============
+
+The own checks on r22 (``make -k`` at commit dfe9591) pass but for the core
+clock insertion (2.851 ns against 2.7) and the length of the core scan
+chains (692 against 600); both are in signoff/pending.
+
+The rtl check's differences
+---------------------------
+
+``points.txt`` of the ``rtl`` check held 554 differing and 851 unmatched
+registers, all downstream of the resampler's ``stage_valid[1]``. The
+resampler kept ``first_select``, ``second_select`` and ``third_select`` as
+copies of ``stage_valid[1]``, ``[3]`` and ``[5]`` (same clear, clock and
+input). Synthesis merged each pair into one flip-flop, and the merged
+flip-flop had no partner in the RTL, so ``launch`` and every register that it
+reaches differed: the resampler's ``pending``, ``fraction`` and buffers, then
+deskew's ``pair_count``, ``start_index`` and ``index_pending`` through
+``pair_ready``, then the lanes' ``read_select``, ``read_gray`` and
+``head_data`` through deskew's pops. A smaller group in the equalizer
+(``step_down_b``) came from ``half_step_minus[0]`` merged into
+``half_step[0]`` and the upper bits of ``half_step_minus`` merged into one
+flip-flop.
+
+The RTL of commit fb72eb3 reads the stage flags directly and keeps the two
+constants as registers of their own (16 flip-flops more). Both modules were
+proved equal to the previous RTL in Yosys. On a synthesized and floorplanned
+netlist of the new RTL, the check's registers item passed: 0 differing,
+0 unmatched, 9,546 of 9,713 points proved and the rest on its random runs.
+The previous RTL gave 554 and 850 on the same kind of netlist, so the back
+end was not the cause.

@@ -13,50 +13,52 @@ clocks, in two modes (func, shift).
 
 ![routed layout](doc/layout.png)
 
-The design is **not signed off**. Run r20 (flow of commit d5e4c0f, `make gds`,
-recorded in runs/third-pass.rst) went to GDS, and sign-off on it passes every
-check but three: setup at the slow corner misses by 0.0386 ns on 1 endpoint
-(the replica's product sum), one clock pin's transition is 153.57 ps against
-150 at the typical corner, and the `rtl` check reports differences that the
-gate simulations and `equiv` do not. DRC, LVS, electrical limits, hold and
-every other check pass. The own clock check finds core insertion 2.851 ns
-against 2.7, and the core scan chains hold 692 flip-flops against 600. The
-table below still gives r13's figures where r20's were not measured; the RTL
-is not frozen. Open items stand in signoff/pending.
+The design is **not signed off**. Run r22 (r20's placement and routing,
+closing ECO of commit dfe9591, runs/third-pass.rst) went to GDS, and sign-off
+on it passes every check but `rtl`: setup +0.127 ns and hold +0.027 ns in
+both modes, DRC and LVS clean, electrical limits and clock transitions met.
+The `rtl` check's differences came from registers that synthesis merged; the
+RTL change of commit fb72eb3 removes them, and its layout run is still to be
+signed off. The own clock check finds core insertion 2.851 ns against 2.7,
+and the core scan chains hold 692 flip-flops against 600. The RTL is not
+frozen. Open items stand in signoff/pending.
 
 ## Targets and measured figures
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, func, slow corner | 0 ns or better | -0.351 ns, 16 of 19,347 endpoints, all on the slicer's decision path | sign-off on r13 |
-| clk_core at placement | -0.43 ns or better | -0.390 ns (r14), -0.482 ns (r13), on wires scaled to the extraction | r14, r13 |
-| hold, both modes, all corners | 0 ns or better | met | sign-off on r13 |
-| port budgets | as the interface table | met | sign-off on r13 |
-| DRC, LVS | clean | DRC 0 violations of 862 rules; LVS clean (253,611 instances, 108,384 nets) | sign-off on r13 |
-| routing, antennas | no fault | none | sign-off on r13 |
-| slew, capacitance, fanout | Liberty limits | slew met; 10 SRAM read-data pins up to 90.25 fF against 64; fanout 32 and 16 at 29 gated-clock root buffers against 8 | sign-off on r13 |
-| core skew, insertion | 0.6 ns, 2.7 ns | 0.527 ns, 2.636 ns | check-clock-skew on r13 |
-| lane skew, insertion | 0.5 ns, 2.7 ns | I 0.109 / 1.056 ns, Q 0.081 / 1.094 ns | check-clock-skew on r13 |
-| Gray-bus spread, per bit | 1.5 ns, 6.0 ns | largest spread 0.423 ns, slowest bit 1.071 ns | check-gray-bus on r13 |
-| idle power | 15% of full load | 2.54% (5.253 mW against 206.909 mW, both with clk_core 8.51 ns, lanes 20 ns, tx_clk 40 ns; macros excluded) | check-idle-power on r13 |
-| power, workload, typical corner | none | 88.78 mW | sign-off power on r13 |
-| static IR drop | 3% per rail | 0.078%, fed over every TopMetal1 strap (the chip's feed points are not modelled) | sign-off ir on r13 |
-| decision to tap | 8 cycles | 7 cycles at most in all 12 runs, assertion silent | check-tap-latency, commit 4ba1514 |
-| throughput | 58.4 Msps or more | 58.47 Msps | bench run workload |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off on r13 |
-| coverage | 90% of lines and branches | 99.62%, 98.32% | sign-off on r13 |
-| gate simulation | every run on both netlists | passes | sign-off gatesim on r13 |
-| crossings | every crossing listed, with its structure | passes | sign-off crossings on r13 |
-| scan chains | 16, one domain each, at most 600 | 16, one domain each, core chains 694 and 695 | check-floorplan on r13 |
-| scan shift | every chain, both directions | passes: 16 chains, 9,454 flip-flops; the bad netlist is rejected | check-scan-shift on r13 |
-| four-state simulation | no unknown control output after reset | passes, no unknown output after reset; the run without reset is rejected | check-fourstate, commit 4ba1514 |
-| cells | 31,000 planned, ceiling 62,000 locked | 81,106 logic cells at REPLICA_TAPS = 12 (sign-off size passes) | r13 |
-| starting utilization | 52% within 0.5 points | 52.04% | check-floorplan on r13 |
-| outline | 3:2 landscape | die 2,492.64 x 1,661.76 um, core 2,442.72 x 1,610.28 um | r13 |
+| clk_core setup, func and shift, slow corner | 0 ns or better | +0.127 ns (slicer's decision path) | sign-off on r22 |
+| clk_core at placement | -0.43 ns or better | -0.187 ns, 18 endpoints, on wires scaled to the extraction | r20 (r22 shares its placement) |
+| hold, both modes, all corners | 0 ns or better | +0.027 ns (fast corner, SRAM address) | sign-off on r22 |
+| port budgets | as the interface table | met (output setup +0.371 ns, output hold +0.184 ns) | sign-off on r22 |
+| DRC, LVS | clean | DRC 0 violations of 862 rules; LVS clean (256,355 instances, 109,339 nets, 113 ports) | sign-off on r22 |
+| routing, antennas | no fault | none | sign-off on r22 |
+| slew, capacitance, fanout | Liberty limits | met; worst SRAM read-data pin 54.33 fF against 64, fanout 8 | sign-off on r22 |
+| clock transition | 150 ps at the typical corner | 110.81 ps | sign-off on r22 |
+| core skew, insertion | 0.6 ns, 2.7 ns | 0.532 ns, 2.851 ns (missed) | check-clock-skew on r22 |
+| lane skew, insertion | 0.5 ns, 2.7 ns | I 0.098 / 1.040 ns, Q 0.067 / 1.071 ns | check-clock-skew on r22 |
+| Gray-bus spread, per bit | 1.5 ns, 6.0 ns | largest spread 0.637 ns, slowest bit 1.191 ns | check-gray-bus on r22 |
+| idle power | 15% of full load | 2.33% (5.214 mW against 223.936 mW, both with clk_core 8.51 ns, lanes 20 ns, tx_clk 40 ns; macros excluded) | check-idle-power on r22 |
+| power, workload, typical corner | none | 87.78 mW | sign-off power on r22 |
+| static IR drop | 3% per rail | 0.087%, fed over every TopMetal1 strap (the chip's feed points are not modelled) | sign-off ir on r22 |
+| decision to tap | 8 cycles | 7 cycles at most in all 12 runs, assertion silent | check-tap-latency on r22 |
+| throughput | 58.4 Msps or more | 58.47 Msps | sign-off bench on r22 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off on r22 |
+| coverage | 90% of lines and branches | 99.62%, 98.32% | sign-off on r22 |
+| gate simulation | every run on both netlists | passes | sign-off gatesim on r22 |
+| crossings | every crossing listed, with its structure | passes | sign-off crossings on r22 |
+| RTL against the final netlist | equal | 1,405 of 9,523 registers differ (merged registers, mended in the RTL of fb72eb3) | sign-off rtl on r22 |
+| scan chains | 16, one domain each, at most 600 | 16, one domain each, core chains 691 and 692 (missed) | check-scan-shift on r22 |
+| scan shift | every chain, both directions | passes: 16 chains, 9,415 flip-flops; the bad netlist is rejected | check-scan-shift on r22 |
+| four-state simulation | no unknown control output after reset | passes; the run without reset is rejected | check-fourstate on r22 |
+| cells | 31,000 planned, ceiling 62,000 locked | 81,137 logic cells at REPLICA_TAPS = 12 (sign-off size passes) | r22 |
+| starting utilization | 52% within 0.5 points | 52.03% | check-floorplan on r22 |
+| outline | 3:2 landscape | die 2,491.68 x 1,661.12 um (4.139 mm2), core 2,441.76 x 1,610.28 um (3.932 mm2) | r22 |
 
 Timing is clk_core in func at the slow corner with scan flip-flops, clock
-gates, 5% derate and 3% uncertainty. Figures marked r13 come from the sign-off
-of run r13 (`make` at commit 4ba1514, runs/second-pass.rst). SRAM timing rests
+gates, 5% derate and 3% uncertainty. The r22 figures come from
+`signoff run signoff/bluestem_pcc.toml -D run=r22` and from the own checks
+(`make -k BUILD_DIR=build/r22 check-...`) at commit dfe9591. SRAM timing rests
 on the kit's Liberty views of the macros.
 
 ## Tools
@@ -99,36 +101,28 @@ bad input.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Timing. On r13 sixteen endpoints miss by up to 0.351 ns, all on the
-  slicer's decision path, where synthesis had merged the decision index
-  register into the read ports of the constant tables and the table decode
-  joined the slicer's squares and comparisons in one cycle. Synthesis now keeps
-  those registers ahead of the tables (commit 4b7e067), and r14 placed at
-  -0.390 ns against -0.482 ns for r13. r14's first closing ECO stopped on
-  congestion in an incremental global route (GRT-0232). The ECO now routes
-  globally in full, which took r14 to GDS, but the new guides undid the
-  repair: -1.567 ns on 45 endpoints in the first replica pair's product sum.
-  The next ECO should reroute only the nets that it changes.
-- Electrical. Ten SRAM read-data pins drive up to 90.25 fF against the
-  macros' 64 fF limit, and the root buffers of 29 gated clock nets drive 16
-  or 32 loads against 8; the tree builder holds only the leaves to the
-  cluster size.
-- `rtl` check. Sign-off reports 16 outputs and 1,788 registers as different
-  from the RTL, and 494 RTL registers without a partner, mostly table and
-  memory words that synthesis widened. The final netlist passes `equiv`
-  against the synthesized one and every gate simulation. Naming registers
-  after their RTL variables (commit 4ba1514) did not change the result, and the
-  cause is not known.
-- Scan chains. The 12 core chains hold 694 and 695 flip-flops against 600.
+- `rtl` check. On r22, 1,405 registers' next states differ from the RTL. The
+  resampler held three copies of its stage flags, and the equalizer two
+  rounding constants with equal bits. Synthesis merged them, and the merged
+  flops had no partner in the RTL, so every register that reads them
+  differed, from the resampler through deskew to the lanes. The RTL of
+  commit fb72eb3 reads the stage flags and keeps the constants apart; on a
+  synthesized trial netlist the check's registers item passed. Its layout
+  run has not been signed off yet.
+- Core clock insertion. 2.851 ns against 2.7 on r22, the same for gated
+  (2.767 ns) and ungated flip-flops within 0.1 ns. The tree builder put two
+  buffer levels between the pin and the root gates, which stand beside the
+  pin; the clock-tree stage now takes them out (commit b2ca030), which gave
+  0.2 ns less at the tree stage on r20's placement.
+- Scan chains. The 12 core chains hold 691 and 692 flip-flops against 600.
   With one domain per chain, the lane, transmit and ring domains take four of
-  the 16 chains, and 12 chains of 600 hold 7,200 of the core's 8,338
+  the 16 chains, and 12 chains of 600 hold 7,200 of the core's 8,300
   flip-flops, so the targets cannot all hold at this size.
 - Size. About 81,100 logic cells at the smallest replica length (12), 2.6
   times the planned 31,000, within the locked ceiling. General multipliers of
   12 to 17 bits dominate.
-- RTL freeze has not been declared, because the timing after routing is not
-  closed yet and may still call for RTL changes in the replica's product sums. Current outline: die 2,492.64 x 1,661.76 um, core 2,442.72 x
-  1,610.28 um.
+- RTL freeze has not been declared: the RTL change for the `rtl` check has
+  not been through layout and sign-off yet.
 - No far-end timing recovery: a far end whose symbol clock differs from the
   transmit clock walks out of the equalizer span (doc/design_review.rst, C1).
 - Weaknesses without a failing run: the first pair of a run is sometimes one
