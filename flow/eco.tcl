@@ -49,7 +49,7 @@ source flow/weak_drivers.tcl
 buffer_weak_drivers 0.1 0.35 sg13g2_buf_4
 source flow/clock_slew.tcl
 upsize_split_clock_buffers sg13g2_buf_16
-split_slow_clock_nets $eco_clock_slew_limit sg13g2_buf_16
+split_slow_clock_nets $eco_clock_slew_limit sg13g2_buf_16 100 200
 # these edits ran outside repair, which stops on them (EST-0104) unless the estimate is made again; the
 # extraction read over it keeps the untouched nets' routed values
 estimate_parasitics -placement
