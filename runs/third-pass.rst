@@ -275,3 +275,33 @@ netlist of the new RTL, the check's registers item passed: 0 differing,
 0 unmatched, 9,546 of 9,713 points proved and the rest on its random runs.
 The previous RTL gave 554 and 850 on the same kind of netlist, so the back
 end was not the cause.
+
+Clock root (r23)
+----------------
+
+The own check found core insertion 2.851 ns on r20 and r22, against 2.7.
+About 480 gated flip-flops arrive after 2.7 ns, so no single leaf sets it.
+The tree builder had put two ``sg13g2_buf_16`` levels between the clk_core
+pin and the root gates, which stand beside the pin (root gate clock pin at
+0.434 ns). The clock-tree stage now takes them out, so that the pin drives
+the root gate itself (commit b2ca030). r23 reran r20's placement from the
+clock-tree stage with it:
+
+.. code-block:: text
+
+   clock tree: clkbuf_1_1__f_clk_core, clkbuf_0_clk_core taken out ahead of root_gate.gate_cell
+   root_gate.gate_cell: clock at CLK 0.173 ns, at GCLK 0.645 ns
+   FIGURE core_skew_ns 0.538  at most 0.600
+   FIGURE core_insertion_ns 2.684  at most 2.700
+
+Setup and hold stayed where r20 had them (global route -1.141 ns, routed
+-0.306 ns, final +0.111 ns and +0.032 ns on the flow's extraction). Sign-off
+on r23 failed the clock transition on one tx_clk flip-flop
+(``ref_window.write_symbol_addr[6]``, 225.27 ps at the typical corner). The
+ECO's split at the widest gap had counted the tree builder's dummy load,
+3 um from the driver, as the near group, and put the other five flip-flops,
+on opposite sides of the driver, behind one buffer between them, 700 um from
+that flip-flop. The split now groups flip-flops by location (single linkage
+within 100 um) and gives each group more than 200 um from the driver a buffer
+at its centre (commit b9de69e). On r23's route that makes three buffers for
+the net; on r20's route it moves the same four ``line_index`` flip-flops.
