@@ -361,6 +361,28 @@ otherwise. Records of the runs that decided something are beside this table.
      - none
      - 0 (router, sign-off)
      - third-pass.rst
+   * - r23
+     - bfd9f20; r20's placement, clock tree of b2ca030
+     - GDS, sign-off
+     - 81,137
+     - 1,601,900 (final, sign-off figure to four places)
+     - -0.323 (tree); -1.141 (global route); -0.306 (routed, extracted); +0.028 (ECO, placed); +0.111 (final, extracted); +0.232 (sign-off)
+     - -3.7; -145.9; -0.6; 0; 0; 0
+     - +0.032 (fast, final); +0.030 (sign-off)
+     - none
+     - 0 (router, sign-off)
+     - third-pass.rst
+   * - r24
+     - fb72eb3 (frozen)
+     - GDS, sign-off
+     - 81,758
+     - 1,612,354 (final)
+     - -0.174 (placed); -0.402 (tree); -1.304 (global route); -0.158 (routed, extracted); -0.219 (ECO, placed); -0.050 (final, extracted); +0.029 (sign-off)
+     - -2.4; -8.5; -226.5; -0.8; -1.0; -0.05; 0
+     - +0.037 (fast, final); +0.039 (sign-off)
+     - none
+     - 0 (router, sign-off)
+     - third-pass.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

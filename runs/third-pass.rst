@@ -305,3 +305,59 @@ that flip-flop. The split now groups flip-flops by location (single linkage
 within 100 um) and gives each group more than 200 um from the driver a buffer
 at its centre (commit b9de69e). On r23's route that makes three buffers for
 the net; on r20's route it moves the same four ``line_index`` flip-flops.
+
+Run r24 to GDS and sign-off, RTL freeze
+---------------------------------------
+
+r24 (``make gds`` from synthesis, 8 threads) builds the RTL of commit
+fb72eb3 with the clock root of b2ca030 and the ECO of b9de69e. The netlist
+holds 16 flip-flops more (9,431 scan flip-flops), and the outline grew with
+it, since the floorplan sizes the core to 52% utilization.
+
+================= ============ ============ ============ ================
+run               placed       clock tree   global route routed, extracted
+================= ============ ============ ============ ================
+r20               -0.187, 18   -0.323, 42   -1.141, 510  -0.287, 3
+r24               -0.174, 51   -0.402, 76   -1.304, 866  -0.158, 7
+================= ============ ============ ============ ================
+
+The worst paths moved from the replica's product sum to the slicer's
+decision path (``slicer.magnitude_x`` to ``slicer.dec_point_im[4]``). The ECO
+buffered one weak driver and split two clock leaves. Its sizing read worse
+on its own estimate (-0.075 to -0.219 ns, the resized cells' nets estimated
+from placement), and the flow's extraction of the final database read
+-0.050 ns on 1 endpoint and +0.037 ns hold. Sign-off timed it at
++0.029 ns setup. The first sign-off run (``--out build/signoff-r24``) passed
+every check and failed only on the pending row of ``rtl``, which had nothing
+left under it; the row was removed and the whole run repeated
+(``build/signoff-r24b``).
+
+.. code-block:: text
+
+   slack setup/func/slow_1p08V_125C pass 0.028955 ns (at least 0),
+         slicer.magnitude_x[2]$_DFFE_PP_/Q to slicer.dec_point_im[4]$_DFFE_PP_/D
+   slack hold/shift/fast_1p32V_m40C pass 0.03929 ns (at least 0),
+         lane_q_data[7] to lane_q.input_data[7]$_DFF_P_/D
+   clocks slew/func/typ_1p20V_25C pass 110.66 ps (at most 150); 0 of 9431 pins over
+   electrical capacitance/func/slow_1p08V_125C pass 0 pins over;
+         worst capture.bank_macro[1].sram.macro/A_DOUT[7] 54.64 fF (at most 64)
+   rtl registers pass 9550 of 9713 registers' next states proved equal to the RTL
+   rtl random pass 0 differences from the RTL in 64 random runs of 20000 cycles
+   lvs top/bluestem_pcc pass compared 257832 instances, 110609 nets and 113 ports
+   drc deck pass ran 862 KLayout rules
+
+The own checks on r24 pass but for three: core skew 0.778 ns against 0.6
+and core insertion 2.853 ns against 2.7, both set by ten ``dec_out``
+flip-flops on two leaves of the ungated SRAM clock subtree
+(``clknet_leaf_28`` and ``29`` of ``capture.bank_macro[0].sram.clk_regs``),
+which arrive 0.09 ns after every other flip-flop; and the core scan chains
+(693 flip-flops against 600). r23, whose clock-tree stage is the same, met
+both clock targets (0.538 and 2.684 ns), so the tree builder's result on
+the new placement decides them. No ECO for them was run: it would have
+needed another sign-off.
+
+The RTL is frozen at commit fb72eb3. Coverage has been part of the CI run
+(``signoff run --only lock,design,bench,mutants,coverage``) since the second
+pass, and stands at 99.62% of lines and 98.32% of branches, with the
+detector's two saturation arms in the carrier loop excluded for the reason
+given in the sign-off configuration.
