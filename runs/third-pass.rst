@@ -330,7 +330,11 @@ from placement), and the flow's extraction of the final database read
 +0.029 ns setup. The first sign-off run (``--out build/signoff-r24``) passed
 every check and failed only on the pending row of ``rtl``, which had nothing
 left under it; the row was removed and the whole run repeated
-(``build/signoff-r24b``).
+(``build/signoff-r24b``), which ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS bluestem_pcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. code-block:: text
 
@@ -361,3 +365,25 @@ The RTL is frozen at commit fb72eb3. Coverage has been part of the CI run
 pass, and stands at 99.62% of lines and 98.32% of branches, with the
 detector's two saturation arms in the carrier loop excluded for the reason
 given in the sign-off configuration.
+
+Worst paths of r24 at sign-off, from ``build/signoff-r24b/report.json``:
+
+===== ========== ========= ================================================================
+mode  corner     slack ns  path
+===== ========== ========= ================================================================
+func  slow setup +0.029    slicer.magnitude_x[2] to slicer.dec_point_im[4]
+func  slow hold  +0.173    ref_window.word_data[26] to bank_macro[0] A_DIN[26]
+func  fast setup +3.055    dec_ready to the gate of clock gate _319014_
+func  fast hold  +0.064    resampler.slot_start to regs.gains[5] (scan input)
+shift slow setup +1.164    ring_node.request_addr[7] to regs.gains[2]
+shift slow hold  +0.173    ref_window.word_data[26] to bank_macro[0] A_DIN[26]
+shift fast setup +4.213    ring_node.request_addr[7] to regs.gains[2]
+shift fast hold  +0.039    lane_q_data[7] to lane_q.input_data[7]
+===== ========== ========= ================================================================
+
+Crossings (func): no unlisted crossing, no register on a clock that the SDC
+does not give; 12 reset crossings, 24 and 12 Gray-pointer synchronizer
+crossings (lanes, reference window), 2 ring toggles, and 832 and 2,118
+qualified crossings (lane buffers, ring request). DRC: 0 violations of
+862 rules in 3,672 s. LVS: 257,832 instances, 110,609 nets and 113 ports
+compared, no open, short or port fault.
