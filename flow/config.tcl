@@ -26,8 +26,11 @@ set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 set synth_clock_gate_min_flops 8
 
 # floorplan
+# outline fixed at RTL freeze (run r24): 3:2 die, 51.95% starting utilization. The floorplan check
+# holds the starting utilization to the target within half a point.
 set target_utilization 0.52
-set core_aspect 1.5
+set die_size {2493.60 1662.40}
+set core_size {2443.68 1614.06}
 set die_margin 25.0
 set macro_halo 20.0
 set reference_row_channel 100.0
@@ -37,7 +40,7 @@ set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 
 # scan
-set scan_chain_count 16
+set scan_chain_count 18
 set scan_chain_max_length 600
 set scan_enable_port scan_en
 

@@ -11,7 +11,7 @@ set db [ord::get_db]
 # abc buffers out, before any area is counted
 remove_buffers
 
-# core size from the area after scan replacement
+# area after scan replacement, for the starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,18 +30,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site_object getWidth] / 1000.0}]
 set row_height [expr {[$site_object getHeight] / 1000.0}]
-# the die is 3:2 and the core keeps the margin inside it, so the core is a little taller than 3:2
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set margin_x [expr {round($die_margin / $site_width) * $site_width}]
-set a [expr {1.0 / $core_aspect}]
-set b [expr {2.0 * $margin_x / $core_aspect - 2.0 * $die_margin}]
-set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {round($die_width / $core_aspect * 100.0) / 100.0}]
+
+# The outline was fixed at RTL freeze, so the die and the core are given figures. The core keeps
+# a margin of whole sites and rows inside the die, centred.
+lassign $die_size die_width die_height
+lassign $core_size core_width core_height
+set margin_x [expr {round(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
 set margin_y [expr {floor(($die_height - $core_height) / 2.0 / $row_height) * $row_height}]
-if {$margin_y < 0.8 * $die_margin} { error "core height $core_height leaves a margin of $margin_y um" }
+if {$margin_x < 0.8 * $die_margin || $margin_y < 0.8 * $die_margin} {
+    error "core $core_width x $core_height leaves margins of $margin_x and $margin_y um"
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -41,6 +41,11 @@ foreach inst [$block getInsts] {
 }
 foreach domain [dict keys $flops] {
     if {![dict exists $scan_chain_domains $domain]} { error "domain $domain has no scan chain" }
+    set needed [expr {([llength [dict get $flops $domain]] + $scan_chain_max_length - 1) / $scan_chain_max_length}]
+    set ports [llength [dict get $scan_chain_domains $domain]]
+    if {$ports != $needed} {
+        error "domain $domain has [llength [dict get $flops $domain]] flops for $ports chains, needs $needed"
+    }
 }
 
 # second stage of a synchronizer, the one flop whose data input the first stage reaches within a few cells

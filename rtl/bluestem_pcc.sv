@@ -25,8 +25,8 @@ module bluestem_pcc (
   output logic [7:0]  ring_out_data,
   output logic        ring_out_frame,
   input  logic        scan_en,
-  input  logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  input  logic [17:0] scan_in,
+  output logic [17:0] scan_out
 );
 
   // chains are stitched by the flow

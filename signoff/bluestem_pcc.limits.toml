@@ -123,3 +123,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[goal]]
 figure = "bench_throughput_msps"
 min = 58.4
+
+# outline fixed at RTL freeze: 3:2, die 2,493.60 x 1,662.40 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4145300
+max = 4145400

@@ -80,8 +80,8 @@ module bluestem_pcc_tb;
   logic [7:0] ring_out_data;
   logic ring_out_frame;
   logic scan_en = 0;
-  logic [15:0] scan_in = 0;
-  logic [15:0] scan_out;
+  logic [17:0] scan_in = 0;
+  logic [17:0] scan_out;
 
   bluestem_pcc dut (.*);
 
