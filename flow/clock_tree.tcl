@@ -51,21 +51,11 @@ set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-# The builder pads the free branch past the gated one (r11: latest flip-flop 3.107 ns against 2.865),
-# which sets the insertion. Its delay buffers come off one at a time, nearest the flip-flops first,
-# until the two branches end within 0.1 ns.
-set free_pins [branch_clock_pins free_gate.gate_cell]
-set gated_pins [branch_clock_pins root_gate.gate_cell]
-while {1} {
-    set free_latest [latest_clock_arrival $free_pins]
-    set gated_latest [latest_clock_arrival $gated_pins]
-    puts [format "clock tree: free branch %.3f ns, gated branch %.3f ns" $free_latest $gated_latest]
-    set delay_buffers [free_branch_delay_buffers]
-    if {$free_latest - $gated_latest < 0.1 || ![llength $delay_buffers]} break
-    # a named list only, since remove_buffers with no argument takes out every buffer
-    remove_buffers [list [lindex $delay_buffers end]]
-    estimate_parasitics -placement
-}
+# both root gates drive their trees through a buffer, and the two branches are balanced together
+buffer_gate_output root_gate.gate_cell sg13g2_buf_8
+buffer_gate_output free_gate.gate_cell sg13g2_buf_8
+detailed_placement
+balance_core_tree 0.45 sg13g2_buf_4 0.15
 detailed_placement
 estimate_parasitics -placement
 
