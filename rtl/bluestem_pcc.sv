@@ -136,6 +136,7 @@ module bluestem_pcc (
   logic        skew_error;
   logic        alignment_lost;
   logic [15:0] start_index;
+  logic        start_toggle;
 
   // reference window
   logic [3:0]  ref_symbol;
@@ -247,7 +248,8 @@ module bluestem_pcc (
     .aligned(aligned),
     .skew_error(skew_error),
     .alignment_lost(alignment_lost),
-    .start_index(start_index)
+    .start_index(start_index),
+    .start_toggle(start_toggle)
   );
 
   pcc_ref_window ref_window (
@@ -537,7 +539,7 @@ module bluestem_pcc (
     .dec_overflow(dec_overflow),
     .range_error(range_error),
     .ref_start(ref_start),
-    .run_start(run_start),
+    .start_toggle(start_toggle),
     .start_index(start_index),
     .ref_dist(ref_dist),
     .trim(trim),

@@ -19,7 +19,8 @@ module pcc_deskew (
   output logic        aligned,
   output logic        skew_error,
   output logic        alignment_lost,
-  output logic [15:0] start_index
+  output logic [15:0] start_index,
+  output logic        start_toggle
 );
 
   localparam logic [3:0] SKEW_LIMIT = 4'd8;
@@ -116,6 +117,7 @@ module pcc_deskew (
       pair_count <= '0;
       index_pending <= 1'b0;
       start_index <= '0;
+      start_toggle <= 1'b0;
     end else begin
       if (pair_pop) begin
         pair_count <= head_index;
@@ -125,6 +127,7 @@ module pcc_deskew (
       end else if (pair_valid && pair_ready && index_pending) begin
         index_pending <= 1'b0;
         start_index <= head_index;
+        start_toggle <= !start_toggle;
       end
     end
   end

@@ -39,7 +39,7 @@ module pcc_regs (
   input  logic                    dec_overflow,
   input  logic                    range_error,
   input  logic [13:0]             ref_start,
-  input  logic                    run_start,
+  input  logic                    start_toggle,
   input  logic [15:0]             start_index,
   input  logic [13:0]             ref_dist,
   input  logic [11:0]             trim,
@@ -158,14 +158,20 @@ module pcc_regs (
 
   // counters
   logic dec_count_low_full;
+  logic start_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_count <= '0;
+      start_seen <= 1'b0;
       dec_count <= '0;
       dec_count_low_full <= 1'b0;
     end else begin
-      if (run_start) begin
+      // A run is counted once its start index is loaded, so that a read never pairs the new count
+      // with the last run's index. The index comes from the gated branch as a toggle, which a
+      // closed gate holds without effect.
+      start_seen <= start_toggle;
+      if (start_toggle != start_seen) begin
         run_count <= run_count + 16'd1;
       end
       // the upper half takes its carry from a flag registered with the lower half, to split the 32-bit carry chain
