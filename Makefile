@@ -90,12 +90,11 @@ $(B)/9_route.odb: $(B)/9_route.inputs
 	$(OPENROAD) flow/detail_route.tcl > $(B)/9_route.log 2>&1 || (tail -20 $(B)/9_route.log; exit 1)
 
 # parasitics of the routed database, extracted in a session that writes no database
-$(B)/9_route.spef: flow/extract.tcl $(CONFIG) $(B)/9_route.odb
-	DATABASE=$(B)/9_route.odb SPEF=$@.new $(OPENROAD) flow/extract.tcl > $(B)/9_route.extract.log 2>&1 || (tail -20 $(B)/9_route.extract.log; exit 1)
-	mv $@.new $@
+$(B)/9_route.slow.spef $(B)/9_route.fast.spef &: flow/extract.tcl $(CONFIG) $(B)/9_route.odb
+	DATABASE=$(B)/9_route.odb SPEF=$(B)/9_route $(OPENROAD) flow/extract.tcl > $(B)/9_route.extract.log 2>&1 || (tail -20 $(B)/9_route.extract.log; exit 1)
 
 # closing eco against the extracted routing
-$(B)/9_eco.inputs: flow/eco.tcl flow/clock_slew.tcl flow/weak_drivers.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/9_route.odb $(B)/9_route.spef FORCE
+$(B)/9_eco.inputs: flow/eco.tcl flow/clock_slew.tcl flow/weak_drivers.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/9_route.odb $(B)/9_route.slow.spef $(B)/9_route.fast.spef FORCE
 	$(stamp)
 $(B)/9_eco.odb: $(B)/9_eco.inputs
 	$(OPENROAD) flow/eco.tcl > $(B)/9_eco.log 2>&1 || (tail -20 $(B)/9_eco.log; exit 1)
@@ -106,9 +105,21 @@ $(B)/9_final.inputs: flow/final.tcl $(CONFIG) $(B)/9_eco.odb FORCE
 $(B)/9_final.odb: $(B)/9_final.inputs
 	$(OPENROAD) flow/final.tcl > $(B)/9_final.log 2>&1 || (tail -20 $(B)/9_final.log; exit 1)
 
-# timing of the final database on its extraction
-$(B)/9_final.timing: flow/routed_timing.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/9_final.odb
-	DATABASE=$(B)/9_final.odb SPEF=$(B)/9_final.spef REPORT=$(B)/9_final LABEL=final $(OPENROAD) flow/routed_timing.tcl > $(B)/9_final.timing.log 2>&1 || (tail -20 $(B)/9_final.timing.log; exit 1)
+# parasitics of the final database, one file a corner
+$(B)/9_final.slow.spef $(B)/9_final.fast.spef &: flow/extract.tcl $(CONFIG) $(B)/9_final.odb
+	DATABASE=$(B)/9_final.odb SPEF=$(B)/9_final $(OPENROAD) flow/extract.tcl > $(B)/9_final.extract.log 2>&1 || (tail -20 $(B)/9_final.extract.log; exit 1)
+
+# timing of the final database on its extraction, in a session for each mode and corner as at sign-off
+FINAL_TIMING = flow/routed_timing.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(B)/9_final.odb
+final_mode = $(word 1,$(subst ., ,$*))
+final_corner = $(word 2,$(subst ., ,$*))
+$(B)/9_final.%.timing: $(FINAL_TIMING) $(B)/9_final.slow.spef $(B)/9_final.fast.spef
+	DATABASE=$(B)/9_final.odb MODE=$(final_mode) CORNER=$(final_corner) SPEF=$(B)/9_final.$(final_corner).spef \
+		REPORT=$(B)/9_final.$* LABEL=final $(OPENROAD) flow/routed_timing.tcl > $(B)/9_final.$*.timing.log 2>&1 \
+		|| (tail -20 $(B)/9_final.$*.timing.log; exit 1)
+$(B)/9_final.timing: $(B)/9_final.func.slow.timing $(B)/9_final.func.fast.timing $(B)/9_final.shift.slow.timing \
+		$(B)/9_final.shift.fast.timing
+	cat $^ > $@
 
 # GDS from the kit's cell and macro layouts
 $(B)/9_final.gds: flow/stream.py $(B)/9_final.odb
@@ -132,7 +143,7 @@ $(V)/bluestem_pcc.lef: flow/views.tcl $(B)/9_final.odb
 	VIEW=lef $(VIEW_RUN) > $(B)/views.lef.log 2>&1 || (tail -20 $(B)/views.lef.log; exit 1)
 $(V)/bluestem_pcc.spef: flow/views.tcl $(B)/9_final.odb
 	VIEW=spef $(VIEW_RUN) > $(B)/views.spef.log 2>&1 || (tail -20 $(B)/views.spef.log; exit 1)
-$(V)/bluestem_pcc_%.lib: flow/views.tcl $(V)/bluestem_pcc.spef $(CONSTRAINTS)
+$(V)/bluestem_pcc_%.lib: flow/views.tcl $(V)/bluestem_pcc.spef $(B)/9_final.slow.spef $(B)/9_final.fast.spef $(CONSTRAINTS)
 	VIEW=liberty CORNER=$* $(VIEW_RUN) > $(B)/views.$*.log 2>&1 || (tail -20 $(B)/views.$*.log; exit 1)
 $(V)/bluestem_pcc_%.sdc: flow/views.tcl $(B)/9_final.odb $(CONSTRAINTS)
 	VIEW=sdc MODE=$* $(VIEW_RUN) > $(B)/views.sdc.$*.log 2>&1 || (tail -20 $(B)/views.sdc.$*.log; exit 1)

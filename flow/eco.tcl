@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 set eco_clock_slew_limit 0.15
 set eco_cap_margin 30
 
-# Untouched nets keep the parasitics extracted from their routed wires (9_route.spef, written by a
-# session of its own). A net that repair changes is estimated again from placement, with the wire
+# Untouched nets keep the parasitics extracted from their routed wires (9_route.slow.spef and
+# 9_route.fast.spef, written by a session of its own, each read for its own corner as at sign-off). A net that repair changes is estimated again from placement, with the wire
 # values scaled to the extraction: the estimate is set up first, and the extraction read over it.
 # Without an estimate, repair reads a changed net with no wire at all and reports it as mended.
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -25,8 +25,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 # fill out first: taking it out afterwards marks the supply nets stale, and repair then stops (EST-0104)
 remove_fillers
+proc read_routed_parasitics {} {
+    foreach corner {slow fast} { read_spef -corner $corner $::build_dir/9_route.$corner.spef }
+}
 estimate_parasitics -placement
-read_spef $build_dir/9_route.spef
+read_routed_parasitics
 report_corner_slack "route, before the eco" $build_dir/9_eco.before.timing
 
 # where every cell stands, what it is and what its pins join, to find the nets that the repair
@@ -53,7 +56,7 @@ split_slow_clock_nets $eco_clock_slew_limit sg13g2_buf_16 100 200
 # these edits ran outside repair, which stops on them (EST-0104) unless the estimate is made again; the
 # extraction read over it keeps the untouched nets' routed values
 estimate_parasitics -placement
-read_spef $build_dir/9_route.spef
+read_routed_parasitics
 repair_design -max_wire_length $repair_max_wire_length -cap_margin $eco_cap_margin
 # Setup repair by cell sizing only. Buffering here strung buffers into the replica's product sums on
 # r14, and the nets that it touched came back from the router with detours (-0.984 ns extracted before,

@@ -22,7 +22,12 @@ switch $view {
         write_spef $views_dir/$design_top.spef
     }
     liberty {
-        read_spef $views_dir/$design_top.spef
+        # the slow and fast views on their corners' parasitics, the typical one on the nominal extraction
+        if {$corner in {slow fast}} {
+            read_spef $build_dir/9_final.$corner.spef
+        } else {
+            read_spef $views_dir/$design_top.spef
+        }
         set ::clock_tree_built 1
         read_checked_sdc constraints/func.sdc
         set_propagated_clock [all_clocks]

@@ -3,7 +3,7 @@ MEASURE_DIR ?= /var/cache/bluestem/measure
 MEASURE_THREADS ?= 3
 MEASURE_DATABASE ?= $(B)/9_final.odb
 # a SPEF file, or "placement" for parasitics estimated from placement
-MEASURE_PARASITICS ?= $(B)/9_final.spef
+MEASURE_PARASITICS ?= $(B)/9_final.slow.spef
 MEASURE_OPENROAD = openroad -no_splash -threads $(MEASURE_THREADS) -exit
 MEASURE_ENV = MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_DATABASE=$(MEASURE_DATABASE) \
 	MEASURE_PARASITICS=$(MEASURE_PARASITICS)
