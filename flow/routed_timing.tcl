@@ -7,7 +7,13 @@ source flow/constraints.tcl
 source flow/reports.tcl
 set corner $::env(CORNER)
 set mode $::env(MODE)
-foreach lib $libs($corner) { read_liberty $lib }
+
+# Standard cells from the Liberty that sign-off reads, the flow scripts' copy of the kit's views
+# (revision 0.1.3). The kit's own revision 0.1.4, which the stages up to the ECO use, is 4 to 10%
+# slower a stage: r25's worst path read -0.174 ns with it and +0.093 ns with this copy, as at sign-off.
+set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[dict get $cell_views $corner].lib
+foreach lib [lrange $libs($corner) 1 end] { read_liberty $lib }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_checked_sdc constraints/$mode.sdc
