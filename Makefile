@@ -179,25 +179,29 @@ check-floorplan: $(B)/3_scan.odb $(B)/6_dpl.odb
 check-floorplan-bad:
 	@mkdir -p $(B)
 	@if SCAN_DATABASE=tests/cases/bad_floorplan.def PLACED_DATABASE=tests/cases/bad_floorplan.def \
-		SCAN_CHAINS=tests/cases/bad_scan_chains.txt \
+		SCAN_CHAINS=tests/cases/bad_scan_chains.txt PENDING_LIST=/dev/null \
 		$(OPENROAD) tests/floorplan_check.tcl > $(B)/check-floorplan-bad.log 2>&1; then \
 		echo "floorplan check passed a bad floorplan"; exit 1; fi
 	@grep -q "die aspect" $(B)/check-floorplan-bad.log
 	@grep -q "not MX" $(B)/check-floorplan-bad.log
 	@grep -q "side, not west" $(B)/check-floorplan-bad.log
 	@grep -q "is not understood" $(B)/check-floorplan-bad.log
-	@grep -q "scan chains, not 16" $(B)/check-floorplan-bad.log
+	@grep -q "scan chains, not 18" $(B)/check-floorplan-bad.log
+	@grep -q "domain core has 4 chains in the listing, not 1 for its 4 flops" $(B)/check-floorplan-bad.log
+	@grep -q "the domain map gives domain core bits 4 5 6 7 8 9 10 11 12 13 14 15 16 17, not 4" $(B)/check-floorplan-bad.log
 	@grep -q "mixes domains" $(B)/check-floorplan-bad.log
 	@grep -q "has no scan bit 0 in the domain map" $(B)/check-floorplan-bad.log
-	@grep -q "holds 601 flops, more than 600" $(B)/check-floorplan-bad.log
-	@grep -q "not balanced" $(B)/check-floorplan-bad.log
+	@grep -q "violation: chain 5 holds 601 flops, more than 600" $(B)/check-floorplan-bad.log
+	@grep -q "chains of domain core run from 1 to 601 flops, not balanced" $(B)/check-floorplan-bad.log
 	@grep -q "ends on the first synchronizer stage" $(B)/check-floorplan-bad.log
 	@grep -q "not its second stage" $(B)/check-floorplan-bad.log
+	@grep -q "ack_crossing.stage1 also feeds the scan input of status_flag" $(B)/check-floorplan-bad.log
 	@grep -q "is in no chain" $(B)/check-floorplan-bad.log
 	@grep -q "is listed in chains" $(B)/check-floorplan-bad.log
 	@grep -q "clocked from 'lane_i_clk', not from the core clock" $(B)/check-floorplan-bad.log
 	@grep -q "SCD of ack_crossing.stage2 is driven by nothing" $(B)/check-floorplan-bad.log
 	@grep -q "scan_out.4. is driven by nothing" $(B)/check-floorplan-bad.log
+	@grep -q "no port scan_in.0. or scan_out.0." $(B)/check-floorplan-bad.log
 	@echo "floorplan check rejects the bad case"
 
 # the project's own checks, one file each under mk/. Each adds its target to OWN_CHECKS and the target

@@ -44,7 +44,7 @@ check-scan-shift-bad: tests/scan/scan_shift_tb.sv $(SCAN_SHIFT_DIR)/cells.v
 	@grep "^scan shift" $(SCAN_SHIFT_DIR)/bad/run.log
 	@if grep -q "^scan shift: pass" $(SCAN_SHIFT_DIR)/bad/run.log || grep -q "^exit 0" $(SCAN_SHIFT_DIR)/bad/run.log; then \
 		echo "scan shift simulation passed a bad netlist"; exit 1; fi
-	@grep -q "scan shift: 3 of 16 chains fail" $(SCAN_SHIFT_DIR)/bad/run.log
-	@for chain in 5 6 9; do grep -Eq "^scan shift: chain +$$chain,.* [1-9][0-9]* mismatches" $(SCAN_SHIFT_DIR)/bad/run.log || exit 1; done
-	@grep -q "chain 9 delivers its data after 3 edges, not 4" $(SCAN_SHIFT_DIR)/bad/run.log
+	@grep -q "scan shift: 3 of 18 chains fail" $(SCAN_SHIFT_DIR)/bad/run.log
+	@for chain in 5 6 17; do grep -Eq "^scan shift: chain +$$chain,.* [1-9][0-9]* mismatches" $(SCAN_SHIFT_DIR)/bad/run.log || exit 1; done
+	@grep -q "chain 17 delivers its data after 3 edges, not 4" $(SCAN_SHIFT_DIR)/bad/run.log
 	@echo "scan shift simulation rejects the bad netlist"

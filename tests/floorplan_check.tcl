@@ -1,11 +1,13 @@
 source flow/config.tcl
 
-# a violation whose key stands in signoff/pending is reported as a listed miss and fails nothing
+# a violation whose key stands in the pending list (signoff/pending unless PENDING_LIST names another)
+# is reported as a listed miss and fails nothing
 set violations {}
 set listed_misses {}
 set pending_keys {}
-if {[file readable signoff/pending]} {
-    foreach line [split [read [open signoff/pending]] "\n"] {
+set pending_path [expr {[info exists ::env(PENDING_LIST)] ? $::env(PENDING_LIST) : "signoff/pending"}]
+if {[file readable $pending_path]} {
+    foreach line [split [read [open $pending_path]] "\n"] {
         if {[regexp {^([^\s:#]+)\s} $line -> key]} { lappend pending_keys $key }
     }
 }
@@ -221,8 +223,8 @@ foreach name [list $supply_net $ground_net] {
 }
 
 # scan chains, from the chain listing and the placed database
-if {$scan_chain_count != 16 || $scan_chain_max_length != 600} {
-    violation "scan settings are $scan_chain_count chains of $scan_chain_max_length, not 16 of 600"
+if {$scan_chain_count != 18 || $scan_chain_max_length != 600} {
+    violation "scan settings are $scan_chain_count chains of $scan_chain_max_length, not 18 of 600"
 }
 source constraints/scan_ports.tcl
 
@@ -282,9 +284,10 @@ proc scan_driver {net} {
     return "nothing"
 }
 
-# second stage of a synchronizer, the one flop whose data input the first stage reaches within a few cells
-proc second_stage {first} {
-    set found {}
+# scan flops that a first synchronizer stage reaches within a few cells, by data and by scan input.
+# The one flop on D is its second stage.
+proc stage_loads {first} {
+    set found {D {} SCD {}}
     set nets [list [[$first findITerm Q] getNet]]
     for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
         set next {}
@@ -294,7 +297,8 @@ proc second_stage {first} {
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
                 if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-                    if {[[$iterm getMTerm] getName] eq "D"} { lappend found [$inst getName] }
+                    set pin [[$iterm getMTerm] getName]
+                    if {$pin in {D SCD}} { dict lappend found $pin [$inst getName] }
                     continue
                 }
                 foreach output [$inst getITerms] {
@@ -304,7 +308,45 @@ proc second_stage {first} {
         }
         set nets $next
     }
-    return [lsort -unique $found]
+    return [dict map {pin names} $found {lsort -unique $names}]
+}
+
+# scan flops of the database by the clock port behind them
+set port_domains {clk_core core lane_i_clk lane_i lane_q_clk lane_q tx_clk tx ring_clk ring}
+set database_clock {}
+set domain_flops {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set port [clock_source [$inst findITerm CLK]]
+    dict set database_clock [$inst getName] $port
+    if {[dict exists $port_domains $port]} { dict incr domain_flops [dict get $port_domains $port] }
+}
+
+# chains and bits each domain needs: one chain for each of the four interface domains, then as many
+# core chains as hold the core flops at the maximum length
+set needed {}
+set next_bit 0
+foreach domain {lane_i lane_q tx ring core} {
+    set flops [expr {[dict exists $domain_flops $domain] ? [dict get $domain_flops $domain] : 0}]
+    set count 1
+    if {$domain eq "core"} { set count [expr {($flops + $scan_chain_max_length - 1) / $scan_chain_max_length}] }
+    set bits {}
+    for {set index 0} {$index < $count} {incr index} { lappend bits [expr {$next_bit + $index}] }
+    incr next_bit $count
+    dict set needed $domain $count
+    puts "scan: domain $domain, $flops flops in the database, chain bits [join $bits { }]"
+    if {![dict exists $scan_chain_domains $domain]} {
+        violation "domain $domain has no scan bits in the domain map, needs [join $bits { }]"
+    } elseif {[join [dict get $scan_chain_domains $domain] { }] ne [join $bits { }]} {
+        violation "the domain map gives domain $domain bits [join [dict get $scan_chain_domains $domain] { }],\
+            not [join $bits { }] for its $flops flops"
+    }
+}
+foreach domain [dict keys $scan_chain_domains] {
+    if {![dict exists $needed $domain]} { violation "the domain map holds domain $domain, which has no clock port" }
+}
+if {$next_bit != $scan_chain_count} {
+    violation "the database needs $next_bit scan chains, the settings give $scan_chain_count"
 }
 
 # the listing, one line per flop: chain, position, instance, domain
@@ -335,11 +377,12 @@ if {![file readable $listing_path]} {
 }
 
 # chains, domains, bits and lengths
-set port_domains {clk_core core lane_i_clk lane_i lane_q_clk lane_q tx_clk tx ring_clk ring}
 set lengths {}
+set synchronizers {}
 foreach chain [lsort -integer [dict keys $chain_flops]] {
+    set names [dict get $chain_flops $chain]
     set domains [lsort -unique [dict get $chain_domains $chain]]
-    set length [llength [dict get $chain_flops $chain]]
+    set length [llength $names]
     puts "scan: chain $chain, [join $domains {, }], $length flops"
     if {[llength $domains] != 1} { violation "chain $chain mixes domains [join $domains {, }]" }
     set domain [lindex $domains 0]
@@ -349,10 +392,11 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     if {$length > $scan_chain_max_length} {
         violation "chain $chain holds $length flops, more than $scan_chain_max_length" scan_chain_length
     }
-    if {[regexp {\.stage1(\$.*)?$} [lindex [dict get $chain_flops $chain] end]]} {
-        violation "chain $chain ends on the first synchronizer stage [lindex [dict get $chain_flops $chain] end]"
+    if {[regexp {\.stage1(\$.*)?$} [lindex $names end]]} {
+        violation "chain $chain ends on the first synchronizer stage [lindex $names end]"
     }
     dict lappend lengths $domain $length
+    dict incr synchronizers $domain [llength [lsearch -all -regexp $names {\.stage1(\$.*)?$}]]
 }
 if {[dict size $chain_flops] != $scan_chain_count} {
     violation "[dict size $chain_flops] scan chains, not $scan_chain_count"
@@ -360,35 +404,53 @@ if {[dict size $chain_flops] != $scan_chain_count} {
 for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
     if {![dict exists $chain_flops $bit]} { violation "no chain on scan bit $bit" }
 }
-dict for {domain counts} $lengths {
+
+# chain count and balance by domain. A synchronizer pair goes into one chain whole, so a spread of
+# two is accepted only where the domain has too few single flops to even out a split within one.
+dict for {domain count} $needed {
+    set counts [expr {[dict exists $lengths $domain] ? [dict get $lengths $domain] : {}}]
+    set flops [expr {[dict exists $domain_flops $domain] ? [dict get $domain_flops $domain] : 0}]
+    if {[llength $counts] != $count} {
+        violation "domain $domain has [llength $counts] chains in the listing, not $count for its $flops flops"
+    }
+    if {![llength $counts]} continue
+    set chains [llength $counts]
+    set total [tcl::mathop::+ {*}$counts]
+    set pairs [dict get $synchronizers $domain]
+    set even_length [expr {$total / $chains}]
+    set longer [expr {$total % $chains}]
+    set odd_chains [expr {$even_length % 2 ? $chains - $longer : $longer}]
+    set spread [expr {$total - 2 * $pairs < $odd_chains ? 2 : 1}]
     set shortest [tcl::mathfunc::min {*}$counts]
     set longest [tcl::mathfunc::max {*}$counts]
-    puts "scan: domain $domain, [llength $counts] chains of $shortest to $longest flops"
-    if {$longest - $shortest > 1} { violation "chains of domain $domain run from $shortest to $longest flops, not balanced" }
+    puts "scan: domain $domain, listed chains $chains, $shortest to $longest flops, $pairs synchronizers, spread of $spread allowed"
+    if {$longest - $shortest > $spread} {
+        violation "chains of domain $domain run from $shortest to $longest flops, not balanced"
+    }
+}
+foreach domain [dict keys $lengths] {
+    if {![dict exists $needed $domain]} { violation "the listing holds chains of domain $domain, which has no clock port" }
 }
 
 # every scan flop of the database in exactly one chain, on the clock of its domain
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-    incr scan_flops
-    set name [$inst getName]
+dict for {name port} $database_clock {
     if {![dict exists $listed $name]} {
         finding unlisted "scan flop $name is in no chain"
         continue
     }
     set chains [dict get $listed $name]
     if {[llength $chains] > 1} { finding twice "scan flop $name is listed in chains [join $chains {, }]" }
-    set port [clock_source [$inst findITerm CLK]]
     set expected [dict get $listed_domain $name]
     if {![dict exists $port_domains $port] || [dict get $port_domains $port] ne $expected} {
         finding clock "scan flop $name in chain [lindex $chains 0] is clocked from '$port', not from the $expected clock"
     }
 }
 dict for {name chains} $listed {
-    if {[$block findInst $name] eq "NULL"} { finding missing "chain [lindex $chains 0] lists $name, which is not in the database" }
+    if {![dict exists $database_clock $name]} {
+        finding missing "chain [lindex $chains 0] lists $name, which is not a scan flop in the database"
+    }
 }
-puts "scan: $scan_flops scan flops in the database, [dict size $listed] in the listing"
+puts "scan: [dict size $database_clock] scan flops in the database, [dict size $listed] in the listing"
 
 # links from scan_in through every flop to scan_out, and synchronizer stages back to back
 dict for {chain names} $chain_flops {
@@ -402,7 +464,6 @@ dict for {chain names} $chain_flops {
     for {set index 0} {$index < [llength $names]} {incr index} {
         set name [lindex $names $index]
         set inst [$block findInst $name]
-        set first [regexp {\.stage1(\$.*)?$} $name]
         if {$inst eq "NULL"} {
             set expected $name
             continue
@@ -411,16 +472,43 @@ dict for {chain names} $chain_flops {
         if {$found ne $expected} { finding link "chain $chain: SCD of $name is driven by $found, not $expected" }
         set expected $name
 
-        if {!$first || $index == [llength $names] - 1} continue
-        set second [second_stage $inst]
+        if {![regexp {\.stage1(\$.*)?$} $name]} continue
+        set loads [stage_loads $inst]
+        set second [dict get $loads D]
         if {[llength $second] != 1} {
             violation "synchronizer $name reaches [llength $second] flops, not one second stage"
-        } elseif {[lindex $names [expr {$index + 1}]] ne [lindex $second 0]} {
+        } elseif {$index < [llength $names] - 1 && [lindex $names [expr {$index + 1}]] ne [lindex $second 0]} {
             violation "chain $chain follows synchronizer $name with [lindex $names [expr {$index + 1}]], not its second stage $second"
+        }
+        foreach other [dict get $loads SCD] {
+            if {$other ni $second} { violation "synchronizer $name also feeds the scan input of $other" }
         }
     }
     set found [scan_driver [$scan_out getNet]]
     if {$found ne $expected} { violation "scan_out\[$chain\] is driven by $found, not $expected" }
+}
+
+# scan ports of every bit, also where the listing has no chain
+set port_count 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\\?\[\d+\\?\]$} [$bterm getName]]} { incr port_count }
+}
+if {$port_count != 2 * $scan_chain_count} {
+    violation "the database has $port_count scan_in and scan_out ports, not [expr {2 * $scan_chain_count}]"
+}
+for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
+    set scan_in [port_named $block scan_in $bit]
+    set scan_out [port_named $block scan_out $bit]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        finding port "no port scan_in\[$bit\] or scan_out\[$bit\]"
+        continue
+    }
+    if {[dict exists $chain_flops $bit]} continue
+    if {[$scan_in getNet] eq "NULL" || [llength [[$scan_in getNet] getITerms]] == 0} {
+        violation "scan_in\[$bit\] drives nothing"
+    }
+    set found [scan_driver [$scan_out getNet]]
+    if {$found eq "nothing" || [string match "port *" $found]} { violation "scan_out\[$bit\] is driven by $found" }
 }
 
 dict for {kind count} $finding_counts {

@@ -1,4 +1,4 @@
-// chains 5 and 6 cross at their third flop, and the link into the third flop of chain 9 skips the second
+// chains 5 and 6 cross at their third flop, and the link into the third flop of chain 17 skips the second
 module bluestem_pcc (clk_core,
     dec_ready,
     lane_i_data,
@@ -44,7 +44,7 @@ module bluestem_pcc (clk_core,
  input rst_ring_n;
  input rst_tx_n;
  input scan_en;
- input [15:0] scan_in;
+ input [17:0] scan_in;
  input tx_clk;
  input tx_marker;
  input [3:0] tx_symbol;
@@ -54,7 +54,7 @@ module bluestem_pcc (clk_core,
  output dec_valid;
  output [7:0] ring_out_data;
  output ring_out_frame;
- output [15:0] scan_out;
+ output [17:0] scan_out;
 
  wire high;
  wire low;
@@ -154,6 +154,14 @@ module bluestem_pcc (clk_core,
  wire \chain_15.q[1] ;
  wire \chain_15.q[2] ;
  wire \chain_15.q[3] ;
+ wire \chain_16.q[0] ;
+ wire \chain_16.q[1] ;
+ wire \chain_16.q[2] ;
+ wire \chain_16.q[3] ;
+ wire \chain_17.q[0] ;
+ wire \chain_17.q[1] ;
+ wire \chain_17.q[2] ;
+ wire \chain_17.q[3] ;
  sg13g2_sdfrbpq_1 \chain_0.flop[0]  (.CLK(lane_i_clk), .D(low), .RESET_B(high), .SCD(scan_in[0]), .SCE(scan_en), .Q(\chain_0.q[0] ));
  sg13g2_sdfrbpq_1 \chain_0.flop[1]  (.CLK(lane_i_clk), .D(low), .RESET_B(high), .SCD(\chain_0.q[0] ), .SCE(scan_en), .Q(\chain_0.q[1] ));
  sg13g2_sdfrbpq_1 \chain_0.flop[2]  (.CLK(lane_i_clk), .D(low), .RESET_B(high), .SCD(\chain_0.q[1] ), .SCE(scan_en), .Q(\chain_0.q[2] ));
@@ -201,7 +209,7 @@ module bluestem_pcc (clk_core,
  assign scan_out[8] = \chain_8.q[3] ;
  sg13g2_sdfrbpq_1 \chain_9.flop[0]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(scan_in[9]), .SCE(scan_en), .Q(\chain_9.q[0] ));
  sg13g2_sdfrbpq_1 \chain_9.flop[1]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_9.q[0] ), .SCE(scan_en), .Q(\chain_9.q[1] ));
- sg13g2_sdfrbpq_1 \chain_9.flop[2]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_9.q[0] ), .SCE(scan_en), .Q(\chain_9.q[2] ));
+ sg13g2_sdfrbpq_1 \chain_9.flop[2]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_9.q[1] ), .SCE(scan_en), .Q(\chain_9.q[2] ));
  sg13g2_sdfrbpq_1 \chain_9.flop[3]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_9.q[2] ), .SCE(scan_en), .Q(\chain_9.q[3] ));
  assign scan_out[9] = \chain_9.q[3] ;
  sg13g2_sdfrbpq_1 \chain_10.flop[0]  (.CLK(core_buffered), .D(low), .RESET_B(high), .SCD(scan_in[10]), .SCE(scan_en), .Q(\chain_10.q[0] ));
@@ -234,4 +242,14 @@ module bluestem_pcc (clk_core,
  sg13g2_sdfrbpq_1 \chain_15.flop[2]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_15.q[1] ), .SCE(scan_en), .Q(\chain_15.q[2] ));
  sg13g2_sdfrbpq_1 \chain_15.flop[3]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_15.q[2] ), .SCE(scan_en), .Q(\chain_15.q[3] ));
  assign scan_out[15] = \chain_15.q[3] ;
+ sg13g2_sdfrbpq_1 \chain_16.flop[0]  (.CLK(core_buffered), .D(low), .RESET_B(high), .SCD(scan_in[16]), .SCE(scan_en), .Q(\chain_16.q[0] ));
+ sg13g2_sdfrbpq_1 \chain_16.flop[1]  (.CLK(core_buffered), .D(low), .RESET_B(high), .SCD(\chain_16.q[0] ), .SCE(scan_en), .Q(\chain_16.q[1] ));
+ sg13g2_sdfrbpq_1 \chain_16.flop[2]  (.CLK(core_buffered), .D(low), .RESET_B(high), .SCD(\chain_16.q[1] ), .SCE(scan_en), .Q(\chain_16.q[2] ));
+ sg13g2_sdfrbpq_1 \chain_16.flop[3]  (.CLK(core_buffered), .D(low), .RESET_B(high), .SCD(\chain_16.q[2] ), .SCE(scan_en), .Q(\chain_16.q[3] ));
+ assign scan_out[16] = \chain_16.q[3] ;
+ sg13g2_sdfrbpq_1 \chain_17.flop[0]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(scan_in[17]), .SCE(scan_en), .Q(\chain_17.q[0] ));
+ sg13g2_sdfrbpq_1 \chain_17.flop[1]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_17.q[0] ), .SCE(scan_en), .Q(\chain_17.q[1] ));
+ sg13g2_sdfrbpq_1 \chain_17.flop[2]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_17.q[0] ), .SCE(scan_en), .Q(\chain_17.q[2] ));
+ sg13g2_sdfrbpq_1 \chain_17.flop[3]  (.CLK(core_gated), .D(low), .RESET_B(high), .SCD(\chain_17.q[2] ), .SCE(scan_en), .Q(\chain_17.q[3] ));
+ assign scan_out[17] = \chain_17.q[3] ;
 endmodule

@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = 18;
   localparam int WINDOW = 64;
   localparam real PERIOD = 40.0;
 
@@ -69,17 +69,11 @@ module scan_shift_tb;
     $fclose(file);
   endtask
 
-  // one maximal-length sequence per chain (x^15 + x^14 + 1), started at a different state on each
-  logic [14:0] generator [CHAINS];
-  logic sent [CHAINS][$];
-  logic received [CHAINS][$];
-
-  function automatic logic next_bit(int chain);
-    logic bit_out;
-    bit_out = generator[chain][14];
-    generator[chain] = {generator[chain][13:0], generator[chain][14] ^ generator[chain][13]};
-    return bit_out;
-  endfunction
+  // Stimulus and response are kept as one packed word per edge. At 18 chains Verilator 5.046 turned
+  // push_back on an element of an array of queues into pushes onto one shared queue, which gave every
+  // chain the same data and hid crossed chains. The pairwise check of the stimulus catches a repeat.
+  logic [CHAINS-1:0] sent [];
+  logic [CHAINS-1:0] received [];
 
   // the number of edges after which the data does come out, if any, for a chain that fails
   task automatic report_delay(int chain, int cycles);
@@ -87,7 +81,7 @@ module scan_shift_tb;
     for (int edges = 1; edges + WINDOW <= cycles; edges++) begin
       same = 1;
       for (int cycle = cycles - WINDOW; cycle < cycles; cycle++) begin
-        if (received[chain][cycle] !== sent[chain][cycle-edges+1]) same = 0;
+        if (received[cycle][chain] !== sent[cycle-edges+1][chain]) same = 0;
       end
       if (same) begin
         $display("scan shift: chain %0d delivers its data after %0d edges, not %0d", chain, edges, length[chain]);
@@ -106,6 +100,8 @@ module scan_shift_tb;
     int rises [CHAINS];
     int falls [CHAINS];
     int offset;
+    logic [14:0] state;
+    bit same;
 
     if (!$value$plusargs("chains=%s", path)) $fatal(1, "scan shift: no +chains=LISTING");
     read_listing(path);
@@ -113,43 +109,57 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] == 0) $fatal(1, "scan shift: chain %0d is not in the listing", chain);
       if (length[chain] > longest) longest = length[chain];
-      generator[chain] = 15'(chain * 1021 + 1);
     end
     cycles = longest + WINDOW;
 
+    // Chains take consecutive stretches of one maximal-length sequence (x^15 + x^14 + 1). Each 15-bit
+    // window occurs once in its period, so no chain's data equals another's at any delay of the run.
+    // Seeds of their own would not ensure that, because any two seeds give shifted copies of one sequence.
+    if (CHAINS * cycles > 32767) $fatal(1, "scan shift: %0d chains of %0d cycles overrun the sequence", CHAINS, cycles);
+    sent = new[cycles];
+    received = new[cycles];
+    state = 15'd1;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      sent[chain].push_back(next_bit(chain));
-      scan_in[chain] = sent[chain][0];
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        sent[cycle][chain] = state[14];
+        state = {state[13:0], state[14] ^ state[13]};
+      end
     end
-
-    // after rising edge k the last flop of a chain of n holds bit k - n + 1
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(posedge test_clock);
-      @(negedge test_clock);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        received[chain].push_back(scan_out[chain]);
-        offset = cycle - length[chain] + 1;
-        if (offset >= 0) begin
-          compared[chain]++;
-          if (scan_out[chain] !== sent[chain][offset]) begin
-            if (mismatches[chain] < 4) begin
-              $display("scan shift: chain %0d, bit %0d came out as %b, %b was shifted in", chain, offset,
-                       scan_out[chain], sent[chain][offset]);
-            end
-            mismatches[chain]++;
-          end
-          if (offset > 0 && sent[chain][offset] && !sent[chain][offset-1]) rises[chain]++;
-          if (offset > 0 && !sent[chain][offset] && sent[chain][offset-1]) falls[chain]++;
+    for (int first = 0; first < CHAINS; first++) begin
+      for (int second = first + 1; second < CHAINS; second++) begin
+        same = 1;
+        for (int cycle = 0; cycle < cycles; cycle++) begin
+          if (sent[cycle][first] != sent[cycle][second]) same = 0;
         end
-        sent[chain].push_back(next_bit(chain));
-        scan_in[chain] = sent[chain][cycle+1];
+        if (same) $fatal(1, "scan shift: chains %0d and %0d are given the same data", first, second);
       end
     end
 
-    // every bit that came out passed every flop of its chain, so a rise and a fall among them
-    // took both transitions through each flop
+    scan_in = sent[0];
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge test_clock);
+      @(negedge test_clock);
+      received[cycle] = scan_out;
+      if (cycle + 1 < cycles) scan_in = sent[cycle+1];
+    end
+
+    // after rising edge k the last flop of a chain of n holds bit k - n + 1. Every bit that came out
+    // passed every flop of its chain, so a rise and a fall among them took both transitions through each flop.
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int cycle = length[chain] - 1; cycle < cycles; cycle++) begin
+        offset = cycle - length[chain] + 1;
+        compared[chain]++;
+        if (received[cycle][chain] !== sent[offset][chain]) begin
+          if (mismatches[chain] < 4) begin
+            $display("scan shift: chain %0d, bit %0d came out as %b, %b was shifted in", chain, offset,
+                     received[cycle][chain], sent[offset][chain]);
+          end
+          mismatches[chain]++;
+        end
+        if (offset > 0 && sent[offset][chain] && !sent[offset-1][chain]) rises[chain]++;
+        if (offset > 0 && !sent[offset][chain] && sent[offset-1][chain]) falls[chain]++;
+      end
       $display("scan shift: chain %2d, %4d flops, %3d bits compared, %0d rises, %0d falls, %0d mismatches",
                chain, length[chain], compared[chain], rises[chain], falls[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || compared[chain] < WINDOW || rises[chain] == 0 || falls[chain] == 0) failed++;
