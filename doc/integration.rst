@@ -1,70 +1,233 @@
-Integration notes
-=================
+bluestem-pcc integration
+========================
 
-bluestem-pcc is delivered as a flat hard block with its GDS, LEF, Liberty
-views for the slow, typical and fast corners, the final netlist, SPEF and the
-constraints of both modes. This note covers what the chip level must provide
-and what it can rely on.
+bluestem-pcc is delivered as a flat hard block in IHP SG13G2 with its GDS, a
+LEF abstract, Liberty views for the slow, typical and fast corners, the final
+netlist, its SPEF and the constraints of the func and shift modes. The die is
+2,493.60 x 1,662.40 um. This manual gives what the chip must provide at the
+block's pins and what it must leave alone. Every figure names the run that
+made it. The release run replaces them once its views are built, and where a
+figure is still marked pending, no run has measured it yet.
 
-``make views`` writes the views into ``build/bluestem_pcc/views``. Each
-Liberty view is written by ``write_timing_model`` in a session that has only
-its own corner loaded, so that no corner's clock-to-output leaks into another.
-The SPEF comes from OpenRCX with the extraction rules of the kit's flow
-scripts, which hold one nominal corner. Until the block is signed off, every
-view carries the timing misses listed in the README.
+Pins and placement at the chip level
+------------------------------------
 
-Placement at the chip level
----------------------------
+Pins are grouped by edge, each group in one ordered run near the middle of
+its edge, from south to north on the west and east edges and from west to
+east on the north and south edges. Buses run from bit 0 upwards, and each
+lane clock sits between bits 5 and 6 of its data. Pin positions are those of
+r25, whose floorplan is the frozen one, in um from the die's lower left
+corner. Pins are 2.1 um apart on Metal3 and 2.4 um apart on Metal2.
 
-The block's pins are grouped by edge: the converter lanes with their clocks on
-the west, the transmit reference on the north, the decoder interface on the
-east, and clk_core, the register ring, resets and scan on the south. The block
-should be placed so that each group faces its partner, because the lane budget
-leaves the lane wiring outside the block only 1.5 ns of hold margin against the
-lane clock at the pin.
+=========== ============================================= ====== ==========================
+edge        pins, in order                                layer  span
+=========== ============================================= ====== ==========================
+west, upper ``lane_i_data[0:5]``, ``lane_i_clk``,         Metal3 y 919.38 to 948.78
+            ``lane_i_data[6:11]``, ``lane_i_marker``,
+            ``rst_lane_i_n``
+west, lower ``lane_q_data[0:5]``, ``lane_q_clk``,         Metal3 y 717.78 to 747.18
+            ``lane_q_data[6:11]``, ``lane_q_marker``,
+            ``rst_lane_q_n``
+north       ``tx_symbol[0:3]``, ``tx_marker``,            Metal2 x 1,235.52 to 1,252.32
+            ``tx_valid``, ``tx_clk``, ``rst_tx_n``
+east        ``dec_soft_i[0:7]``, ``dec_valid``,           Metal3 y 820.68 to 856.38
+            ``dec_ready``, ``dec_soft_q[0:7]``
+south       ``scan_in[0:17]``, ``ring_in_data[0:7]``,     Metal2 x 1,149.12 to 1,288.32
+            ``ring_in_frame``, ``rst_ring_n``,
+            ``ring_clk``, ``clk_core``, ``rst_core_n``,
+            ``scan_en``, ``ring_out_frame``,
+            ``ring_out_data[0:7]``, ``scan_out[0:17]``
+=========== ============================================= ====== ==========================
 
-Signals inside the block use Metal1 to Metal5. The supply pins are the
-vertical TopMetal1 straps. TopMetal2 belongs to the chip, and the chip's
-TopMetal2 straps feed the block where they cross its TopMetal1 straps. The
-block's own static drop is held to 3% per rail at those crossings, so the chip
-must budget its own share of the drop on top.
+The port budgets assume that each group faces its partner across a short
+channel: the converter at the west edge, the modulator at the north edge, the
+decoder at the east edge, and the register ring and the clock source at the
+south edge. The lane budget is the tightest of them. A lane's data is timed
+against the lane clock at the block's own pin, so the converter's forwarded
+clock and its data must be routed as one matched group that keeps the window
+of the port table at the pins. Every other budget counts from the clock's
+mean arrival at the block's registers, which the chip's clock tree balances
+as given below.
 
-Clocks and resets
------------------
+Clocks and insertion
+--------------------
 
 All five clocks are asynchronous to each other and may start in any order.
-The lane clocks and tx_clk may run slower than their nominal rates. A lane
-clock that stops while the canceller runs shows as a lane overflow on the
-other lane, which stops the run.
+The lane clocks and tx_clk may run slower than their nominal rates, never
+faster. A lane clock that stops while the canceller runs shows as a lane
+overflow on the other lane, which stops the run.
+
+The chip's tree balances each clock against the insertion that the Liberty
+view carries for the clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``). These are the earliest and latest arrival over every
+sink of the clock, macros included and clock gates left out, without derate.
+The registers that capture from an input port or launch to an output port lie
+within that range, and their own range is the one that the port budgets see.
+
+Clock arrival in ns at the registers on port paths of r25's final database,
+without derate, each corner on its own extraction. The Liberty columns are
+pending until the views of r25 or of the release run are built, and the
+typical corner with them, since its view is written on the SPEF view.
+
+=========== ========= =============== =============== ============ ============
+clock       port      slow corner,    fast corner,    Liberty,     Liberty,
+            registers min / max       min / max       slow         fast
+=========== ========= =============== =============== ============ ============
+clk_core    172       2.129 / 2.720   0.897 / 1.203   pending      pending
+lane_i_clk  16        0.894 / 0.932   0.382 / 0.413   pending      pending
+lane_q_clk  17        0.937 / 1.001   0.401 / 0.431   pending      pending
+tx_clk      25        0.898 / 1.232   0.379 / 0.584   pending      pending
+ring_clk    97        0.558 / 0.616   0.234 / 0.269   pending      pending
+=========== ========= =============== =============== ============ ============
+
+Clock gates also capture from ports: eight on clk_core, whose enables take
+``dec_ready``, and two on tx_clk, whose enables take ``tx_valid`` and
+``tx_marker``. Their clock arrives earlier than the registers' (clk_core
+2.124 to 2.185 ns, tx_clk 0.416 to 0.466 ns on r25 at the slow corner), and
+the Liberty view counts them as no sinks.
+
+``tools/port_insertion.tcl`` prints both, one corner a session, on the
+parasitics that the corner's view was written on:
+
+.. code-block:: text
+
+   BUILD_DIR=build/r25 CORNER=slow LIBERTY=build/r25/views/bluestem_pcc_slow.lib \
+     openroad -exit tools/port_insertion.tcl
+
+The block's own clock targets at the slow corner are 0.6 ns of skew and
+2.7 ns of insertion for clk_core, and 0.5 ns and 2.7 ns for each lane clock.
+On r25 clk_core misses both, with 0.693 ns of skew and 2.856 ns of insertion
+(the latest flip-flops are ``dec_out`` entries on the ungated branch), and
+the lane clocks meet them, I with 0.100 ns and 1.060 ns, Q with 0.071 ns and
+1.083 ns (``make check-clock-skew``, with derate).
+
+Port timing
+-----------
+
+The budgets below are the time outside the block, from constraints/func.sdc
+and constraints/shift.sdc. "Pin" counts from the clock edge at the block's
+clock pin, and "mean" from the clock's mean arrival at the block's registers.
+Minimum delays are 0 where none is given.
+
+=================================== ============ ============== =============== =========
+ports                               clock        input, max/min output, max/min reference
+=================================== ============ ============== =============== =========
+``lane_i_data[11:0]``,              lane_i_clk   9.0 / 1.5 ns                   pin
+``lane_i_marker``
+``lane_q_data[11:0]``,              lane_q_clk   9.0 / 1.5 ns                   pin
+``lane_q_marker``
+``tx_symbol[3:0]``, ``tx_marker``,  tx_clk       16.0 ns                        mean
+``tx_valid``
+``dec_ready``                       clk_core     3.8 ns                         mean
+``dec_soft_i[7:0]``,                clk_core                    4.3 ns          mean
+``dec_soft_q[7:0]``, ``dec_valid``
+``ring_in_data[7:0]``,              ring_clk     20.0 ns                        mean
+``ring_in_frame``
+``ring_out_data[7:0]``,             ring_clk                    20.0 ns         mean
+``ring_out_frame``
+``scan_in[0]``, ``scan_out[0]``     lane_i_clk   6.8 ns         6.8 ns          mean
+``scan_in[1]``, ``scan_out[1]``     lane_q_clk   6.8 ns         6.8 ns          mean
+``scan_in[2]``, ``scan_out[2]``     tx_clk       13.6 ns        13.6 ns         mean
+``scan_in[3]``, ``scan_out[3]``     ring_clk     20.0 ns        20.0 ns         mean
+``scan_in[17:4]``,                  clk_core     3.404 ns       3.404 ns        mean
+``scan_out[17:4]``
+=================================== ============ ============== =============== =========
+
+The functional constraints time the lane clocks at 17.0 ns and tx_clk at
+34.0 ns, tighter than their specified 20 and 40 ns, and the scan ports at 40%
+of the period of their chain's clock as timed. In the shift mode a 40 ns test
+clock is defined on each of the five clock ports, and every data port has
+16.0 ns each way against the test clock of its own domain, at its mean
+arrival.
+
+Every input, the clock ports included, is timed as driven by
+``sg13g2_buf_4``, and every output as loaded with 20 fF. A chip that drives a
+port more weakly or loads it more must time the port with its own values. The
+reset ports are asynchronous. Each reaches only the first stage of its
+synchronizers, within 6.0 ns, and has no hold check. The port budgets are met
+at sign-off on r24 with +0.287 ns of output setup slack and +0.112 ns of
+output hold slack.
+
+Resets
+------
 
 Each reset is asynchronous at the pin and is synchronized inside the block.
-A reset must be held for at least 8 cycles of every clock it is synchronized
-into (see the specification, Resets); with nominal clocks that is 400 ns for
-``rst_core_n`` and ``rst_ring_n``, 320 ns for ``rst_tx_n`` and 160 ns for a
-lane reset. Resets may be applied in any order and alone. A clock must run
-while its reset is asserted, since the synchronizers and the synchronous
-resets need edges.
+It must be held for at least 8 cycles of every clock that it is synchronized
+into (see the specification, Resets). At the specified periods that is:
+
+================= ============================================ ==============
+reset             synchronized into                            at least
+================= ============================================ ==============
+``rst_core_n``    clk_core, lane_i_clk, lane_q_clk, ring_clk   400 ns
+``rst_ring_n``    ring_clk, clk_core                           400 ns
+``rst_tx_n``      tx_clk, clk_core                             320 ns
+``rst_lane_i_n``  lane_i_clk, clk_core                         160 ns
+``rst_lane_q_n``  lane_q_clk, clk_core                         160 ns
+================= ============================================ ==============
+
+A clock that runs slower than specified lengthens its reset in proportion.
+Resets may be applied in any order and alone. Every clock must run while a
+reset that it is synchronized into is asserted, because the synchronizers and
+the synchronous resets need its edges.
 
 Scan
 ----
 
-In shift mode the 25 MHz test clock is applied to all five clock ports and
-``scan_en`` is held at 1. ``scan_in[15:0]`` and ``scan_out[15:0]`` carry 16
-chains, each of one clock domain. In functional mode ``scan_en`` must be 0.
+In the shift mode the 25 MHz test clock is applied to all five clock ports
+and ``scan_en`` is held at 1. ``scan_in[17:0]`` and ``scan_out[17:0]`` carry
+18 chains, each of one clock domain, so no lockup latches are needed. The
+chains are stitched by location after placement, and a synchronizer's two
+stages are always adjacent. The macros are not scanned.
 
-==================== ============ =============================
-scan bits            domain       flip-flops per chain
-==================== ============ =============================
-0                    lane_i_clk   451
-1                    lane_q_clk   451
-2                    tx_clk       112
-3                    ring_clk     101
-4 to 15              clk_core     691 or 692
-==================== ============ =============================
+============ ============ =========== =====
+scan bits    domain       flip-flops  run
+============ ============ =========== =====
+0            lane_i_clk   451         r25
+1            lane_q_clk   451         r25
+2            tx_clk       112         r25
+3            ring_clk     101         r25
+4 to 17      clk_core     594 each    r25
+============ ============ =========== =====
 
-The counts are those of run r14. The chains are stitched by location after
-placement. A listing of every chain in order is written to
-``build/bluestem_pcc/scan_chains.txt``.
+Every chain of a run is listed in order, flip-flop by flip-flop, in
+``build/RUN/scan_chains.txt``.
+
+Supply
+------
+
+The supply pins are the block's vertical TopMetal1 straps, 2.4 um wide,
+over the core rows from about y 22 to 1,637 um. Each net has 41 straps at a
+60 um pitch, VDD centred at x = 31.8 + 60 k um and VSS at x = 61.8 + 60 k um
+for k = 0 to 40 (r25). A VDD and VSS pair is centred on the channel between
+the reference macro columns.
+
+The chip feeds the block from its own TopMetal2 straps, with vias where they
+cross the block's TopMetal1 straps. The block's share of the static IR drop is
+3% per rail, counted from those crossings, and the chip budgets its own drop
+from the pads to the crossings on top. Sign-off on r24 measured 0.138% on the
+block at 88.00 mW (its workload at the typical corner, about 73 mA at 1.20 V),
+with every TopMetal1 strap fed over its whole length. The drop along a strap
+between two of the chip's crossings is therefore not in that figure, and the
+chip's TopMetal2 pitch must be checked against the 3% share.
+
+What the chip must not do
+-------------------------
+
+- Route signals over the block on Metal1 to Metal5, or use TopMetal1 over
+  it. The LEF abstract obstructs those layers over the whole block. TopMetal2
+  over the block is the chip's.
+- Drive ``scan_en`` high outside the shift mode. The functional timing holds
+  it at 0.
+- Run a clock faster than its specified period: clk_core 8.51 ns, the lane
+  clocks 20 ns, tx_clk 40 ns, ring_clk 50 ns.
+- Stop a clock while a reset that it is synchronized into is asserted, or stop
+  a lane clock while the canceller runs.
+- Release a reset earlier than the table in Resets allows.
+- Hold ``dec_ready`` low for longer than the decision buffer covers (see the
+  specification, Decision output). Decisions are then dropped and counted.
+- Connect a far end whose symbol clock is not frequency-locked to tx_clk. The
+  far end's symbol phase may wander slowly within the equalizer's span, as the
+  far-end section of the interface description sets out.
 
 Bring-up sequence
 -----------------
@@ -80,6 +243,42 @@ Bring-up sequence
    firmware delay search, and correct ``REF_DELAY`` while the canceller is
    idle.
 
-Clearing ``CTRL.ENABLE`` puts the block into idle: the datapath's clock stops
+Clearing ``CTRL.ENABLE`` puts the block into idle. The datapath's clock stops
 after the run drains, while the lanes, the ring and the decision buffer keep
 their clocks.
+
+Views
+-----
+
+``make BUILD_DIR=build/RUN views`` builds the views of a run from its final
+database into ``build/RUN/views``:
+
+=========================== ====================================================
+view                        made by
+=========================== ====================================================
+``bluestem_pcc.gds``        the GDS stage, KLayout with the kit's cell and
+                            macro layouts
+``bluestem_pcc.lef``        ``write_abstract_lef -bloat_occupied_layers``
+``bluestem_pcc.spef``       OpenRCX with the extraction rules of the kit's flow
+                            scripts, which hold one nominal corner
+``bluestem_pcc_slow.lib``,  ``write_timing_model`` in the func mode with
+``bluestem_pcc_typ.lib``,   propagated clocks, in a session that has only its
+``bluestem_pcc_fast.lib``   own corner's Liberty loaded; the typical view on
+                            the nominal SPEF, the slow and fast views on the
+                            same extraction with its capacitance scaled by 1.12
+                            and 0.88
+``bluestem_pcc.v``          the final netlist, fill cells removed
+``bluestem_pcc_func.sdc``,  ``write_sdc`` of each mode's constraints on the final
+``bluestem_pcc_shift.sdc``  database
+=========================== ====================================================
+
+The Liberty views model the func mode only. Shift timing at the chip level
+uses the netlist, the SPEF and the shift constraints. The SPEF view holds the
+nominal extraction. A chip analysis of the netlist at the slow and fast
+corners scales its capacitance as the slow and fast views do, since sign-off
+times the block that way.
+
+The views of a release are committed with the commit that adds them naming
+the run and the command that made them, and the release's sign-off compares
+each committed LEF and Liberty view with the one just built from that run. Every view carries the
+block's open timing items until the block is signed off as a whole.

@@ -39,8 +39,8 @@ port                     dir   width clock          function
 ``ring_out_data``        out   8    ring_clk        ring byte out
 ``ring_out_frame``       out   1    ring_clk        ring byte out belongs to a frame
 ``scan_en``              in    1    static          scan shift enable
-``scan_in``              in    16   test clock      scan chain inputs
-``scan_out``             out   16   test clock      scan chain outputs
+``scan_in``              in    18   test clock      scan chain inputs
+``scan_out``             out   18   test clock      scan chain outputs
 ======================== ===== ===== ============== ====================================
 
 Every lane clock edge carries a sample. ``tx_symbol`` is taken on each tx_clk
@@ -61,6 +61,61 @@ ring inputs, ring outputs      20.0 ns max each way
 
 Minimum delays are 0 where none is given. Each input is driven by
 ``sg13g2_buf_4`` and each output carries 20 fF.
+
+Lane markers and skew
+---------------------
+
+Both lanes raise their marker on the sample of the same pair, once a frame.
+The lanes may be skewed against each other by whole samples and by a clock
+phase that is not related. When the later marker leaves its pins ``n T + theta``
+after the earlier one (``T`` the lane period, ``0 <= theta < T``), deskew
+always aligns ``n <= 7``, and ``n = 8`` with ``theta <= T - 8.51 ns``, with
+either lane the later one. It always refuses ``n >= 9``, and each refused
+search sets ``FLAGS.SKEW_ERR``. A skew of 8 samples with a larger ``theta`` is
+aligned or refused depending on the clk_core phase. The count behind this rule
+is given in the bluestem-pcc specification, section Deskew.
+
+The bench run ``test=deskew,deskew_phase,seed=10`` sets the skew at 20 ns lanes
+with both signs: ``n = 8`` at 0.57, 4.02, 7.47 and 10.92 ns, which all align
+without the flag, and ``n = 9`` at 0.4, 5, 10, 15 and 19.6 ns, which are all
+refused with the flag. It also sets ``n = 8`` at 14.04 ns, which aligned, and
+at 18.30 ns, which was refused, in both directions.
+
+Far-end operating condition
+---------------------------
+
+The far end's symbol clock must be frequency-locked to tx_clk, so that a
+far-end symbol lasts exactly two lane samples. A run takes ``x[0]`` in either
+half of a symbol, and the equalizer starts every run from its centre tap, so
+the far-end pulse must carry each symbol on two consecutive lane samples at
+nearly equal weight. Around that position the symbol phase may wander by up to
+0.1 lane sample either way (2 ns with 20 ns lanes), at no more than 0.2 lane
+samples in 2,048 symbols.
+
+This is the wander that the bench run ``test=nominal,wander,seed=2`` sweeps, as
+a triangle over the 4,096 symbols of case ``wander`` (the base channels, far-end
+taps 4, 4, 0.4 - 0.2j and 0.2 + 0.1j at lane-sample spacing). The run makes two
+runs of 4,896 decisions, the second one pair later in the stream, so that
+``x[0]`` falls once in each half of a symbol. Both runs match the reference
+model decision for decision, and every decision from the 768th on is the far
+end's symbol. A sweep of 0.15 lane sample either way (case ``wander_wide``) is
+not met:
+
+============================================== ============ ===============
+run                                            ``x[0]``     wrong symbols
+============================================== ============ ===============
+``+test=nominal,wander +seed=2``               pair 14337   0 of 4,128
+                                               pair 25602   0 of 4,128
+``+test=wander +case=wander_wide +seed=2``     pair 1025    16 of 4,128
+                                               pair 12290   0 of 4,128
+``+test=wander +case=wander_wide +seed=7``     pair 1026    0 of 4,128
+                                               pair 12291   11 of 4,128
+============================================== ============ ===============
+
+The wide case is not in the bench list. Sweeps of 0.25 to 1 lane sample either
+way, and fixed phases 0.25 to 0.75 lane sample away from the centre, were run
+once outside the bench and also failed in one half of the symbol. A wander
+across the equalizer's span of 8 half-symbol taps is therefore not supported.
 
 Decision interface
 ------------------
@@ -131,7 +186,8 @@ address name           access reset      fields
 0x04    ``REF_DELAY``  RW     64         13:0 programmed delay in symbols
 0x05    ``REF_START``  RO     0          13:0 ``R0`` of the current or last run
 0x06    ``START_INDEX`` RO    0          15:0 pairs since the last marker at ``x[0]``;
-                                         31:16 number of runs started, modulo 65536
+                                         31:16 number of runs that have taken
+                                         ``x[0]``, modulo 65536
 0x07    ``REF_DIST``   RO     0          13:0 last measured distance in symbols
 0x08    ``STEP``       RW     65536      17:0 resampler step, 1.0 is 65536
 0x09    ``MU_INIT``    RW     0          9:0 initial interpolation fraction

@@ -123,14 +123,35 @@ only when both lanes hold a sample, and delivers ``(I, Q)`` pairs. A pair
 whose two marker bits differ means that alignment is lost. It sets the
 alignment-lost flag and the search starts again.
 
-The count compares two clocks of unknown phase, so it is exact to one sample.
-A skew of 8 samples or less either way is always aligned. A skew of 10 or more
-is always refused. A skew of 9 is aligned or refused depending on the lanes'
-phase, and when it is aligned the pairing is still by marker and correct.
+The count is taken at the read side, in samples of the later lane. Both lanes
+reach the read side with the same latency (input register, buffer write,
+two-stage pointer synchronizer and head register), so a sample arrives at the
+first clk_core edge that sees its write pointer. The count is the number of
+samples of the later lane that arrive in the cycle in which the earlier marker
+arrives, or later, and before the later marker.
+
+At the pins, the later marker leaves ``n T + theta`` after the earlier one,
+where ``T`` is the lane period, ``n`` a whole number of samples and
+``0 <= theta < T``. The ``n`` samples of the later lane that leave from the
+earlier marker on are always counted. The sample before them leaves
+``T - theta`` ahead of the earlier marker, and it is counted as well when both
+arrive in one clk_core cycle, which can only happen when ``T - theta`` is
+shorter than the clk_core period ``Tc``. The count is therefore ``n`` for
+``theta <= T - Tc``, and ``n`` or ``n + 1`` for a larger ``theta``, depending on
+where the clk_core edges fall.
+
+Either lane may be the later one. Deskew aligns at a count of 8 or less, so a
+skew of up to 7 samples, and of 8 samples with ``theta <= T - Tc`` (11.49 ns
+with 20 ns lanes), is always aligned. A skew of 9 samples or more is always
+refused, and every refused search sets ``FLAGS.SKEW_ERR``. A skew of 8 samples
+with a larger ``theta`` is aligned or refused at each search, and when it is
+aligned the pairing is still by marker and correct.
 
 Deskew also counts the pairs since the last marker pair (16 bits, held at its
 maximum). The count of the first pair that a run takes is reported as
-``START_INDEX``.
+``START_INDEX``. The run count in the same register moves one cycle after the
+index is loaded, so a read that shows a new count always shows that run's
+index.
 
 Reference window
 ----------------
@@ -545,8 +566,8 @@ synchronizer stage within 1.5 ns of each other, each under 6.0 ns.
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Scan uses 16 chains, ``scan_in[15:0]`` to
-``scan_out[15:0]``. A chain holds registers of one clock domain only, so no
+Every flip-flop is a scan flip-flop. Scan uses 18 chains, ``scan_in[17:0]`` to
+``scan_out[17:0]``. A chain holds registers of one clock domain only, so no
 lockup latches are needed, and chains are balanced within a domain at no more
 than 600 flip-flops each. A synchronizer's stages are stitched consecutively,
 and no chain ends on a first stage. Clock gates are ``sg13g2_slgcp_1`` with
@@ -555,19 +576,71 @@ and no chain ends on a first stage. Clock gates are ``sg13g2_slgcp_1`` with
 Floorplan and sizes
 -------------------
 
-The planned size is 31,000 cells with six SRAM macros. With 16 taps the
-estimate is about 35,000 cells, and the first synthesis count decides
-``REPLICA_TAPS``.
+The size is set by the general multipliers, those whose two operands both
+vary. The datapath takes one complex sample every two clk_core cycles, so a
+slot of four cycles holds the two samples of a symbol, and a unit that forms
+``K`` real products per symbol needs at least ``K / 4`` multipliers. Products
+by a constellation point and by a constant are built as selected shift-and-add
+rows and are not counted among them: the replica's products with the reference
+points and the gradient, the remodulator's products with the decisions, the
+slicer's sector bounds and the resampler's kernel coefficients.
+
+============== ========= ========= ======= ============== ============ ========
+unit           products  least at  built   operands       cells in     unit
+               a symbol  the rate                         multipliers  alone
+============== ========= ========= ======= ============== ============ ========
+resampler      12        3         3       16 x 10        3,600        7,248
+equalizer      32        8         8       12 x 12        8,088        13,781
+carrier loop   10        3         14      8 of 16 x 10,  12,306       14,655
+                                           4 of 6 x 10,
+                                           2 of 16 x 6
+remodulator    16        4         8       12 x 10        6,800        14,747
+slicer         2         1         2       10 x 10        1,454        2,799
+replica        none      0         0                      0            24,671
+all units                19        35                     32,248       85,282
+============== ========= ========= ======= ============== ============ ========
+
+The resampler forms three products by the fraction for each part of each
+sample, and the equalizer eight complex products per symbol. Both share their
+multipliers over the slot. The remodulator rotates the four channel estimates
+in the two cycles that the recursion gives it (see Decision-directed
+recursion), so it needs twice the least number. In the carrier loop the
+derotation takes four products, the detector two and the error rotation four.
+The RTL rotates the decision point and the derotated sample apart and
+subtracts, which makes the error rotation eight products, and every product
+has a multiplier of its own, because shared multipliers put their operand
+multiplexers on the loop's critical path. The point parts in the loop are
+held at a quarter of their value, hence the 6-bit operands.
+
+Cells per multiplier come from a registered multiplier of each width
+synthesized alone with the flow's synthesis script, mapped for delay at the
+core period: 374 logic cells at 6 x 10, 605 at 16 x 6, 727 at 10 x 10, 850 at
+12 x 10, 1,011 at 12 x 12 and 1,200 at 16 x 10. The last column is each unit
+synthesized alone with the same script at r25's RTL (commit fb72eb3),
+flip-flops included, with ``REPLICA_TAPS`` at 12. The lanes (1,300 cells
+each), the reference window (1,423), the registers and ring node (1,738) and
+the smaller units add 7,381 cells to the sum.
+
+The first plan put the block at 31,000 cells. That figure was an estimate,
+and the general multipliers alone come to 32,248 cells. Synthesized flat, the
+block holds 81,758 logic cells with ``REPLICA_TAPS`` at 12 (r24, and r25 on
+the same RTL), fewer than the sum of the units alone because flattening
+merges logic across them. The smallest replica length was kept for that
+reason. Logic cells exclude the buffers that the floorplan removes, the ties
+and the macros.
 
 ============================ ==================================================
 item                         plan
 ============================ ==================================================
-outline                      3:2 landscape, fixed at RTL freeze
+outline                      die 2,493.60 x 1,662.40 um (4,145,361 um2, 3:2
+                             landscape), core 2,443.68 x 1,614.06 um
+                             (3,944,246 um2), centred; frozen at RTL freeze
+                             from r24
 starting utilization         (cell area + macro area) / core area on the
                              floorplan database after scan replacement and
                              before buffering, 52% within half a point
 macro area                   4 x 685.49 x 219.77 um + 2 x 416.64 x 191.34 um
-                             = 762,036 um2
+                             = 762,040 um2
 reference macros             2 x 2 at the north edge, centred; upper row R0,
                              lower row MX, so all four face a channel of about
                              100 um; 90 um between the columns
@@ -578,15 +651,23 @@ centre                       replica array below the reference block
 east                         equalizer, loop, slicer, remodulator, decision
                              output at the east pins
 halos                        20 um round every macro
+scan chains                  18, each of one clock domain, at most 600
+                             flip-flops each and balanced within a domain:
+                             lane_i_clk, lane_q_clk, tx_clk and ring_clk on
+                             bits 0 to 3, clk_core on bits 4 to 17
 ============================ ==================================================
 
-With an estimated 654,000 um2 of cells after scan replacement, the core is
-(654,000 + 762,036) / 0.52 = 2.72 mm2, about 2,020 by 1,347 um. Signals route
-on Metal1 to Metal5. The grid uses Metal1 followpins, horizontal Metal5 straps
-and vertical TopMetal1 straps, which are the block's supply pins. Metal5 straps
-cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. Static IR
-drop is at most 3% per rail, fed where the chip's TopMetal2 straps cross the
-block's TopMetal1 straps.
+The core was sized at r24 from that run's netlist and has been fixed since.
+On r25's floorplan the cells after scan replacement take 1,286,914 um2, so the
+starting utilization is (1,286,914 + 762,040) / 3,944,246 = 51.95%, as at
+r24. The clk_core domain holds 8,316 flip-flops, which need
+8,316 / 600 = 13.9, so 14 chains, of 594 each.
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins,
+horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's
+supply pins. Metal5 straps cross the macros' Metal4 supply pins. TopMetal2 is
+left to the chip. Static IR drop is at most 3% per rail, fed where the chip's
+TopMetal2 straps cross the block's TopMetal1 straps.
 
 Clock trees
 -----------
@@ -595,12 +676,18 @@ clk_core enters at the south centre. The root gate and the matched ungated
 gate sit side by side at the root of the tree, so both branches start
 together. The tree builder moves each gate to the centre of the flip-flops
 that it drives, which puts both near the die centre, about 700 um north of the
-pin, at the end of a buffered trunk (r11). Synthesis adds fine gates below the
-root gate from register enables. The builder pads the ungated branch with delay
-buffers to match the gated one, and overshoots, so the flow takes delay
-buffers off the ungated branch again until its last flip-flop is within
-0.1 ns of the gated branch's. The targets at the slow
-corner are 0.6 ns of skew across gated and ungated flip-flops and at most
-2.7 ns of insertion from the port. Each lane clock has its own tree over the
-west strip, with at most 0.5 ns of skew and 2.7 ns of insertion. tx_clk serves
+pin. Each root gate drives its tree through a ``sg13g2_buf_8`` beside it,
+since the kit's gate has the drive of a size-1 cell. Synthesis adds fine gates
+below the root gate from register enables, and the builder treats them, with
+the macros' clock pins, as the roots of subtrees that it pads with delay
+buffers to balance them by its own delay model.
+
+The flow then balances the gated and ungated flip-flops together, as the timer
+sees them. A pad comes off wherever every leaf below it can still be brought
+within 0.45 ns of the new latest arrival, and a leaf that stays earlier than
+that gets a ``sg13g2_buf_4`` pad of its own. The 0.45 ns at the clock-tree
+stage leaves margin for routing against the targets at the slow corner: 0.6 ns
+of skew across gated and ungated flip-flops and at most 2.7 ns of insertion
+from the port. Each lane clock has its own tree over the west strip, with at
+most 0.5 ns of skew and 2.7 ns of insertion. tx_clk serves
 the reference channel and the macros' A ports, and ring_clk the ring node.
