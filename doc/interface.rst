@@ -10,9 +10,9 @@ registers, fully enough to verify the block from.
 Ports
 -----
 
-======================== ===== ===== ============== ====================================
-port                     dir   width clock          function
-======================== ===== ===== ============== ====================================
+======================== ===== ==== =============== ====================================
+port                     dir   bits clock           function
+======================== ===== ==== =============== ====================================
 ``clk_core``             in    1                    core clock, 117.5 MHz
 ``lane_i_clk``           in    1                    lane I forwarded clock, up to 50 MHz
 ``lane_q_clk``           in    1                    lane Q forwarded clock, up to 50 MHz
@@ -41,7 +41,7 @@ port                     dir   width clock          function
 ``scan_en``              in    1    static          scan shift enable
 ``scan_in``              in    18   test clock      scan chain inputs
 ``scan_out``             out   18   test clock      scan chain outputs
-======================== ===== ===== ============== ====================================
+======================== ===== ==== =============== ====================================
 
 Every lane clock edge carries a sample. ``tx_symbol`` is taken on each tx_clk
 edge with ``tx_valid`` high. The functional port budgets are:
@@ -170,44 +170,44 @@ addresses read 0 and ignore writes. Writes to read-only fields are ignored.
 Configuration other than ``CTRL`` must be written while ``STATUS.RUNNING`` is
 low.
 
-======= ============== ====== ========== ================================================
-address name           access reset      fields
-======= ============== ====== ========== ================================================
-0x00    ``ID``         RO     0x50434331 block identifier
-0x01    ``CTRL``       RW     0          0 ``ENABLE``, 1 ``ADAPT_EN``, 2 ``EQ_ADAPT_EN``,
-                                         3 ``LOOP_EN``, 4 ``TRIM_EN``; 8 ``RESTART``
-                                         (write 1 to restart deskew and the run, reads
-                                         0)
-0x02    ``STATUS``     RO     0          0 ``ALIGNED``, 1 ``REF_FILLED``, 2 ``RUNNING``,
-                                         3 ``GATE_OPEN``
-0x03    ``FLAGS``      RW1C   0          0 ``SKEW_ERR``, 1 ``ALIGN_LOST``,
-                                         2 ``LANE_I_OVF``, 3 ``LANE_Q_OVF``,
-                                         4 ``REF_ERR``, 5 ``DEC_OVF``, 6 ``RANGE_ERR``
-0x04    ``REF_DELAY``  RW     64         13:0 programmed delay in symbols
-0x05    ``REF_START``  RO     0          13:0 ``R0`` of the current or last run
-0x06    ``START_INDEX`` RO    0          15:0 pairs since the last marker at ``x[0]``;
-                                         31:16 number of runs that have taken
-                                         ``x[0]``, modulo 65536
-0x07    ``REF_DIST``   RO     0          13:0 last measured distance in symbols
-0x08    ``STEP``       RW     65536      17:0 resampler step, 1.0 is 65536
-0x09    ``MU_INIT``    RW     0          9:0 initial interpolation fraction
-0x0A    ``GAINS``      RW     0x1C224    3:0 ``MU_REPLICA`` (4), 7:4 ``MU_EQ`` (2),
-                                         11:8 ``KP`` (2), 15:12 ``KI`` (12),
-                                         19:16 ``TRIM_GAIN`` (1)
-0x0B    ``TRIM``       RO     0          11:0 resampler trim, signed
-0x0C    ``CHAN_EST0``  RW     0          27:16 real part, 11:0 imaginary part, signed
-0x0D    ``CHAN_EST1``  RW     0          as ``CHAN_EST0``
-0x0E    ``CHAN_EST2``  RW     0          as ``CHAN_EST0``
-0x0F    ``CHAN_EST3``  RW     0          as ``CHAN_EST0``
-0x10    ``CAP_CTRL``   RW     0          0 ``ARM`` (write 1 to start, reads 0),
-                                         1 ``BUSY``, 2 ``DONE`` (read only)
-0x11    ``CAP_ADDR``   RW     0          9:0 capture address; a write starts a read
-0x12    ``CAP_DATA``   RO     0          31:16 real part, 15:0 imaginary part
-0x13    ``DEC_COUNT``  RO     0          decisions made since ``rst_core_n``, modulo
-                                         2^32
-0x14    ``DEC_DROP``   RO     0          15:0 decisions dropped since ``rst_core_n``,
-                                         held at 65535
-======= ============== ====== ========== ================================================
+======= =============== ====== ========== ================================================
+address name            access reset      fields
+======= =============== ====== ========== ================================================
+0x00    ``ID``          RO     0x50434331 block identifier
+0x01    ``CTRL``        RW     0          0 ``ENABLE``, 1 ``ADAPT_EN``, 2 ``EQ_ADAPT_EN``,
+                                          3 ``LOOP_EN``, 4 ``TRIM_EN``; 8 ``RESTART``
+                                          (write 1 to restart deskew and the run, reads
+                                          0)
+0x02    ``STATUS``      RO     0          0 ``ALIGNED``, 1 ``REF_FILLED``, 2 ``RUNNING``,
+                                          3 ``GATE_OPEN``
+0x03    ``FLAGS``       RW1C   0          0 ``SKEW_ERR``, 1 ``ALIGN_LOST``,
+                                          2 ``LANE_I_OVF``, 3 ``LANE_Q_OVF``,
+                                          4 ``REF_ERR``, 5 ``DEC_OVF``, 6 ``RANGE_ERR``
+0x04    ``REF_DELAY``   RW     64         13:0 programmed delay in symbols
+0x05    ``REF_START``   RO     0          13:0 ``R0`` of the current or last run
+0x06    ``START_INDEX`` RO     0          15:0 pairs since the last marker at ``x[0]``;
+                                          31:16 number of runs that have taken
+                                          ``x[0]``, modulo 65536
+0x07    ``REF_DIST``    RO     0          13:0 last measured distance in symbols
+0x08    ``STEP``        RW     65536      17:0 resampler step, 1.0 is 65536
+0x09    ``MU_INIT``     RW     0          9:0 initial interpolation fraction
+0x0A    ``GAINS``       RW     0x1C224    3:0 ``MU_REPLICA`` (4), 7:4 ``MU_EQ`` (2),
+                                          11:8 ``KP`` (2), 15:12 ``KI`` (12),
+                                          19:16 ``TRIM_GAIN`` (1)
+0x0B    ``TRIM``        RO     0          11:0 resampler trim, signed
+0x0C    ``CHAN_EST0``   RW     0          27:16 real part, 11:0 imaginary part, signed
+0x0D    ``CHAN_EST1``   RW     0          as ``CHAN_EST0``
+0x0E    ``CHAN_EST2``   RW     0          as ``CHAN_EST0``
+0x0F    ``CHAN_EST3``   RW     0          as ``CHAN_EST0``
+0x10    ``CAP_CTRL``    RW     0          0 ``ARM`` (write 1 to start, reads 0),
+                                          1 ``BUSY``, 2 ``DONE`` (read only)
+0x11    ``CAP_ADDR``    RW     0          9:0 capture address; a write starts a read
+0x12    ``CAP_DATA``    RO     0          31:16 real part, 15:0 imaginary part
+0x13    ``DEC_COUNT``   RO     0          decisions made since ``rst_core_n``, modulo
+                                          2^32
+0x14    ``DEC_DROP``    RO     0          15:0 decisions dropped since ``rst_core_n``,
+                                          held at 65535
+======= =============== ====== ========== ================================================
 
 
 Requests that meet on one register or resource

@@ -1,5 +1,5 @@
 Trial-4: placed timing within the mark
-=====================================
+======================================
 
 Trial-3 (commit 24bc1e1) placed at -3.095 ns. The worst endpoints were read by
 start and end register group on its detailed placement, with placement

@@ -18,12 +18,13 @@ carrier loop                     7,989     2,200
 resampler                        6,911     3,300
 slicer                           2,260     700
 lane capture (each of 2)         1,688     900
-registers, ring, window, others  about 4,200
+registers, ring, window, other   4,200
 whole block (flow synthesis)     66,147    31,000
 ================================ ========= =========
 
 The per-unit figures come from each unit synthesized alone, and the whole-block
 figure from ``flow/synth.tcl``, in which flattening merges some logic. The
+registers, ring, window and other small units are an estimate. The
 remodulator carried two complex rotators of the channel estimate, and the
 equalizer, loop and resampler use general multipliers of 12 to 17 bits of
 about 900 cells each at this corner. The block is about twice the plan, so the
