@@ -94,17 +94,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=nominal +seed=2",
+      "+test=nominal,wander +seed=2",
       "+test=drift +seed=3",
       "+test=idle +seed=4",
       "+test=resets_lane +seed=5",
       "+test=resets_tx +seed=6",
       "+test=resets_core +seed=7",
-      "+test=resets_ring +seed=8",
-      "+test=resets_all +seed=9",
-      "+test=deskew +seed=10",
+      "+test=resets_ring,resets_all +seed=8",
+      "+test=deskew,deskew_phase +seed=10",
       "+test=refwin +seed=11",
-      "+test=ring_capture +seed=12"
+      "+test=ring_capture,saturation +seed=12",
+      "+test=start_index +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

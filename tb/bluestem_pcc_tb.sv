@@ -7,6 +7,9 @@ module bluestem_pcc_tb;
   localparam int PAIR_MAX = 8192;
   localparam int SYMBOL_MAX = 4096;
   localparam int TX_MARKER_PERIOD = 64;
+  // a read frame is taken on clk_core about 297 ns after its first byte
+  localparam real PROBE_LEAD = 297.0;
+  localparam real PROBE_STEP = 2.5;
 
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] CTRL = 8'h01;
@@ -155,11 +158,18 @@ module bluestem_pcc_tb;
     end
   end
 
+  // a slip stretches one low phase of lane Q, which moves its grid against lane I
+  real lane_q_slip = 0.0;
+
   initial begin
     #(lane_q_start);
     forever begin
       #(lane_q_period / 2.0) lane_q_level = ~lane_q_level;
       lane_q_clk = lane_q_level && !lane_q_stopped;
+      if (!lane_q_level && lane_q_slip > 0.0) begin
+        #(lane_q_slip);
+        lane_q_slip = 0.0;
+      end
     end
   end
 
@@ -182,16 +192,21 @@ module bluestem_pcc_tb;
   longint lane_q_sent = 0;
   int skew = 0;
 
+  real lane_i_marker_time = 0.0;
+  real lane_q_marker_time = 0.0;
+
   // every input changes on the falling edge of its clock
   always @(negedge lane_i_clk) begin
     lane_i_data = pairs[wrap(lane_i_sent, pair_count)][23:12];
     lane_i_marker = (wrap(lane_i_sent, marker_period) == 0);
+    if (lane_i_marker) lane_i_marker_time = $realtime;
     lane_i_sent = lane_i_sent + 1;
   end
 
   always @(negedge lane_q_clk) begin
     lane_q_data = pairs[wrap(lane_q_sent - skew, pair_count)][11:0];
     lane_q_marker = (wrap(lane_q_sent - skew, marker_period) == 0);
+    if (lane_q_marker) lane_q_marker_time = $realtime;
     lane_q_sent = lane_q_sent + 1;
   end
 
@@ -209,6 +224,8 @@ module bluestem_pcc_tb;
   byte unsigned written[$];
   longint written_base = 0;
   bit tx_seeking = 1;
+  int tx_words = 0;
+  real tx_word_edge = 0.0;
 
   always @(negedge tx_clk) begin
     automatic logic [3:0] symbol = symbols[wrap(tx_sent, SYMBOL_MAX)];
@@ -220,10 +237,16 @@ module bluestem_pcc_tb;
     tx_sent = tx_sent + 1;
     if (!rst_tx_n) begin
       tx_seeking = 1;
+      tx_words = 0;
     end else if (valid && (!tx_seeking || marker)) begin
       if (tx_seeking) written_base = written.size();
       tx_seeking = 0;
       written.push_back(byte'(symbol));
+      // the writer samples the symbol at the next rising edge and moves its word pointer one edge later
+      if ((written.size() - written_base) % 8 == 0) begin
+        tx_words++;
+        tx_word_edge = $realtime + 1.5 * tx_period;
+      end
     end
   end
 
@@ -473,7 +496,6 @@ module bluestem_pcc_tb;
   // before this read and after the previous poll
   task automatic open_run(real timeout_us);
     logic [31:0] data;
-    logic [31:0] start;
     longint sent;
     longint lower;
     real limit = $realtime + timeout_us * 1000.0;
@@ -496,16 +518,21 @@ module bluestem_pcc_tb;
     if (data[15:0] >= marker_period) fail($sformatf("START_INDEX %0d", data[15:0]));
     run_p0 = sent - wrap(sent - longint'(data[15:0]), marker_period);
     if (run_p0 < lower - 8) fail("START_INDEX read too late to place x[0]");
+    place_reference();
+    run_open = 1;
+  endtask
+
+  task automatic place_reference();
+    logic [31:0] start;
     reg_read(REF_START, start);
     run_reference0 = longint'(written.size()) - written_base - longint'(ref_delay[13:0]);
     run_reference0 = run_reference0 - wrap(run_reference0 - longint'(start[13:0]), 16384);
     if (run_reference0 < 0) fail("REF_START outside the written window");
     run_reference0 += written_base;
-    run_open = 1;
   endtask
 
   // waits for the run to end, then compares its decisions and keeps the model state
-  task automatic close_run(real timeout_us);
+  task automatic close_run(real timeout_us, int capture_words = 0);
     logic [31:0] count;
     logic [31:0] data;
     int made;
@@ -530,6 +557,7 @@ module bluestem_pcc_tb;
       model.reference.push_back(int'(written[run_reference0+m]));
     end
     model.run(made, symbols);
+    if (capture_words > 0) check_capture(capture_words);
 
     // the dropped decisions are the newest ones that met a full buffer
     repeat (200) @(posedge clk_core);
@@ -586,6 +614,10 @@ module bluestem_pcc_tb;
     lane_i_period = lane_ns;
     lane_q_period = lane_ns;
     tx_period = tx_ns;
+    skew = 0;
+    tx_valid_period = 1;
+    dec_ready_mode = 0;
+    run_open = 0;
     reset_all(1000.0);
     model = new();
     expect_reg(ID, 32'hFFFF_FFFF, 32'h50434331, "ID");
@@ -874,6 +906,280 @@ module bluestem_pcc_tb;
     run_open = 0;
   endtask
 
+  // Each run after the first is started by rst_tx_n and a refill, so that the start follows a known word
+  // pointer edge. The probe read of START_INDEX is placed at a swept delay after that edge, and x[0] is found
+  // from the capture, whose first words are 2 x[1] to 2 x[4] at a unit step and a zero fraction.
+  task automatic test_start_index();
+    logic [31:0] data;
+    logic [31:0] words[4];
+    int fill_words;
+    int actual;
+    int probe_index;
+    int settled;
+    int off_runs;
+    string off_list;
+    real pointer_edge;
+    real probe_delay;
+    real probe_time;
+    longint found;
+    bring_up("base", 20.0, 40.0);
+    configure(case_ref_delay + 96, 65536, 0, GAINS_RESET);
+    fill_words = int'(ref_delay) / 8 + 2;
+    start_compared_run(ALL_ADAPT, 40.0);
+    wait_decisions(100, 100.0);
+    off_runs = 0;
+    off_list = "";
+    for (int sweep = 0; sweep < 24; sweep++) begin
+      rst_tx_n = 0;
+      repeat (8) @(posedge tx_clk);
+      do @(posedge tx_clk); while (wrap(tx_sent, TX_MARKER_PERIOD) != 8);
+      #(tx_period / 2.0);
+      rst_tx_n = 1;
+      close_run(2.0);
+      prepare_run();
+      reg_write(CAP_CTRL, 1);
+
+      // the run starts at the pointer edge after the one that fills the window
+      while (tx_words < fill_words - 1) @(negedge tx_clk);
+      pointer_edge = tx_word_edge + 16.0 * tx_period;
+      // the frame leaves on the next falling ring_clk edge
+      probe_delay = PROBE_STEP * real'(sweep % 12);
+      do @(negedge ring_clk); while ($realtime + ring_period < pointer_edge + probe_delay - PROBE_LEAD);
+      probe_time = $realtime + ring_period;
+      reg_read(START_INDEX, data);
+      probe_index = -1;
+      if (int'(data[31:16]) == wrap(runs_seen + 1, 65536)) probe_index = int'(data[15:0]);
+      while (int'(data[31:16]) == runs_seen) begin
+        reg_read(START_INDEX, data);
+        if ($realtime > pointer_edge + 5000.0) fail("no run after the refill");
+      end
+      if (int'(data[31:16]) != wrap(runs_seen + 1, 65536)) fail("more than one run started");
+      if (probe_index < 0) probe_index = int'(data[15:0]);
+      runs_seen = int'(data[31:16]);
+      wait_decisions(8, 10.0);
+      reg_read(START_INDEX, data);
+      settled = int'(data[15:0]);
+      for (int a = 0; a < 4; a++) begin
+        reg_write(CAP_ADDR, a);
+        reg_read(CAP_DATA, words[a]);
+      end
+
+      // x[0] from the capture
+      found = -1;
+      for (int k = 0; k < pair_count && found < 0; k++) begin
+        automatic bit match = 1;
+        for (int a = 0; a < 4; a++) begin
+          automatic logic [23:0] pair = pairs[wrap(k + 1 + a, pair_count)];
+          if (sext(words[a] >> 16, 16) != 2 * sext(pair[23:12], 12) || sext(words[a], 16) != 2 * sext(pair[11:0], 12))
+            match = 0;
+        end
+        if (match) found = k;
+      end
+      if (found < 0) fail("capture start not found in the lane stream");
+      run_p0 = lane_i_sent - wrap(lane_i_sent - found, pair_count);
+      actual = wrap(run_p0, marker_period);
+      place_reference();
+      run_open = 1;
+
+      if (probe_index != actual || settled != actual) begin
+        off_runs++;
+        off_list = {off_list, $sformatf(" run %0d: %0d then %0d for %0d;", runs_seen, probe_index, settled, actual)};
+      end
+      $display("start run %0d: x[0] at index %0d, START_INDEX %0d read about %0.1f ns after the pointer edge, %0d later",
+               runs_seen, actual, probe_index, probe_time + PROBE_LEAD - pointer_edge, settled);
+      wait_decisions(40, 100.0);
+    end
+    stop_run();
+    $display("start_index: %0d of 24 restarted runs read off", off_runs);
+    if (off_runs > 0) fail($sformatf("START_INDEX differs from x[0] in %0d of 24 runs:%s", off_runs, off_list));
+  endtask
+
+  // Moves lane Q so that the later marker leaves its pins samples x T + phase after the earlier one, lane Q
+  // being the later lane for a positive count. Both lanes must run at one period.
+  task automatic set_lane_skew(int samples, real phase);
+    real period = lane_i_period;
+    real offset = real'(samples < 0 ? -samples : samples) * period + phase;
+    real i_next;
+    longint i_index;
+    real q_next;
+    real slip;
+    longint pair;
+    if (samples < 0) offset = -offset;
+
+    // lane I sample k leaves at i_next + (k - i_index) T, and lane Q must carry pair k at that time plus the offset
+    @(posedge lane_i_clk);
+    i_next = $realtime + period / 2.0;
+    i_index = lane_i_sent;
+    @(posedge lane_q_clk);
+    q_next = $realtime + period / 2.0;
+    slip = (i_next + offset) - q_next;
+    slip = slip - period * $floor(slip / period);
+    if (slip > period - 0.0005) slip = 0.0;
+    lane_q_slip = slip;
+    repeat (2) @(posedge lane_q_clk);
+    q_next = $realtime + lane_q_period / 2.0;
+    pair = i_index + longint'($floor((q_next - offset - i_next) / period + 0.5));
+    skew = int'(lane_q_sent - pair);
+  endtask
+
+  // marker time of lane Q less that of lane I, taken within one frame
+  function automatic real marker_skew();
+    real frame_time = real'(marker_period) * lane_i_period;
+    real difference = lane_q_marker_time - lane_i_marker_time;
+    return difference - frame_time * $floor(difference / frame_time + 0.5);
+  endfunction
+
+  // A skew of n samples and a phase below T - Tc is always counted as n, and one just over a whole number
+  // of periods can count one more, depending on where the clk_core edges fall.
+  task automatic test_deskew_phase();
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] data;
+    int counts[4] = '{8, -8, 9, -9};
+    real align_fractions[4] = '{0.05, 0.35, 0.65, 0.95};
+    real refuse_fractions[5] = '{0.02, 0.25, 0.5, 0.75, 0.98};
+    real phases[$];
+    real offset;
+    real band;
+    int outcome;
+    int misses;
+    string miss_list;
+    bring_up("alt", 20.0, 40.0);
+    configure(case_ref_delay, 65536, 0, GAINS_RESET);
+    band = lane_i_period - core_period;
+    misses = 0;
+    miss_list = "";
+    foreach (counts[c]) begin
+      phases.delete();
+      if (counts[c] == 8 || counts[c] == -8) begin
+        foreach (align_fractions[f]) phases.push_back(align_fractions[f] * band);
+        phases.push_back(band + 0.3 * core_period);
+        phases.push_back(band + 0.8 * core_period);
+      end else begin
+        foreach (refuse_fractions[f]) phases.push_back(refuse_fractions[f] * lane_i_period);
+      end
+      foreach (phases[p]) begin
+        set_lane_skew(counts[c], phases[p]);
+        reg_write(FLAGS, 32'h7F);
+        ctrl_bits = ALL_ADAPT;
+        prepare_run();
+
+        // enable well clear of the markers, and look once the next pair of them is past
+        do @(posedge lane_i_clk); while (wrap(lane_i_sent, marker_period) != 100);
+        reg_write(CTRL, ALL_ADAPT | ENABLE);
+        do @(posedge lane_i_clk); while (wrap(lane_i_sent, marker_period) != 60);
+        offset = real'(counts[c] < 0 ? -counts[c] : counts[c]) * lane_i_period + phases[p];
+        if (counts[c] < 0) offset = -offset;
+        if (marker_skew() > offset + 0.002 || marker_skew() < offset - 0.002)
+          fail($sformatf("lane skew %0.3f ns, expected %0.3f", marker_skew(), offset));
+        reg_read(STATUS, status);
+        reg_read(FLAGS, flags);
+        reg_read(START_INDEX, data);
+        outcome = (status[ALIGNED] || int'(data[31:16]) != runs_seen) ? 1 : 0;
+        $display("skew %0d samples and %0.2f ns: %s, FLAGS %h", counts[c], phases[p],
+                 outcome ? "aligned" : "refused", flags[6:0]);
+        if (outcome) begin
+          open_run(1.0);
+          wait_decisions(100, 100.0);
+          stop_run();
+        end else begin
+          reg_write(CTRL, ALL_ADAPT);
+          wait_us(0.5);
+        end
+
+        // the first four phases of a count of 8 lie below T - Tc
+        if (!outcome && !flags[SKEW_ERR]) begin
+          misses++;
+          miss_list = {miss_list, $sformatf(" %0d at %0.2f ns neither aligned nor refused;", counts[c], phases[p])};
+        end else if (counts[c] == 8 || counts[c] == -8) begin
+          if (p < $size(align_fractions) && (!outcome || flags[SKEW_ERR])) begin
+            misses++;
+            miss_list = {miss_list, $sformatf(" %0d at %0.2f ns refused;", counts[c], phases[p])};
+          end
+        end else if (outcome || !flags[SKEW_ERR]) begin
+          misses++;
+          miss_list = {miss_list, $sformatf(" %0d at %0.2f ns aligned;", counts[c], phases[p])};
+        end
+      end
+    end
+    $display("deskew_phase: %0d skews outside the rule", misses);
+    if (misses > 0) fail($sformatf("%0d skews outside the rule:%s", misses, miss_list));
+  endtask
+
+  // An echo 12% beyond the replica's range holds taps 2 and 3 at their limit from about symbol 400 on.
+  // The capture is compared with the model before the decisions, since a tap one step off its limit
+  // moves the residual in many samples and the decisions in only a few.
+  task automatic test_saturation();
+    bring_up("limit", 20.0, 40.0);
+    configure(case_ref_delay, 65536, 0, 32'h1C222);
+    start_compared_run(ALL_ADAPT, 40.0);
+    wait_decisions(500, 100.0);
+    reg_write(CAP_CTRL, 1);
+    wait_us(25.0);
+    expect_reg(CAP_CTRL, 32'h06, 32'h04, "capture done");
+    reg_write(CTRL, ctrl_bits);
+    close_run(5.0, 256);
+  endtask
+
+  // The far end's symbol phase follows a triangle over the case, and each run covers the whole of it. The
+  // second run starts one pair later in the stream, so that x[0] falls in the other half of a far-end
+  // symbol. Besides the model comparison, the decided points must be the far end's symbols once the
+  // replica has settled.
+  logic [3:0] far_symbols[SYMBOL_MAX];
+
+  task automatic test_wander();
+    string case_name = "wander";
+    int settle = 768;
+    int decisions = SYMBOL_MAX + 800;
+    int parity[2];
+    longint first;
+    int best_offset;
+    int best_hits;
+    int errors;
+    int total;
+    void'($value$plusargs("case=%s", case_name));
+    bring_up(case_name, 20.0, 40.0);
+    $readmemh({"tests/cases/", case_name, "_far.hex"}, far_symbols);
+    configure(case_ref_delay, 65536, 0, GAINS_RESET);
+    total = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      // both lanes skip a pair between two of their edges
+      if (pass == 1) begin
+        @(posedge lane_i_clk);
+        #0.001;
+        lane_i_sent++;
+        lane_q_sent++;
+      end
+      start_compared_run(ALL_ADAPT, 40.0);
+      wait_decisions(decisions, 400.0);
+      stop_run();
+      parity[pass] = int'(run_p0 % 2);
+
+      // y_0(n) is 2 x[2n + 1] at a unit step, so decision n sees far-end symbol (p0 + 1) / 2 + n at the centre tap
+      first = (run_p0 + 1) / 2;
+      best_offset = 0;
+      best_hits = -1;
+      for (int offset = -3; offset <= 3; offset++) begin
+        int hits = 0;
+        for (int n = settle; n < settle + 200; n++)
+          if (model.decisions[n].index == int'(far_symbols[wrap(first + n + offset, SYMBOL_MAX)])) hits++;
+        if (hits > best_hits) begin
+          best_hits = hits;
+          best_offset = offset;
+        end
+      end
+      errors = 0;
+      for (int n = settle; n < decisions; n++)
+        if (model.decisions[n].index != int'(far_symbols[wrap(first + n + best_offset, SYMBOL_MAX)])) errors++;
+      $display("wander run %0d: x[0] at pair %0d, %0d symbol errors in decisions %0d to %0d, symbol offset %0d",
+               runs_seen, run_p0, errors, settle, decisions - 1, best_offset);
+      total += errors;
+    end
+    if (parity[0] == parity[1]) fail("x[0] fell in the same half of a far-end symbol in both runs");
+    $display("wander: %0d wrong far-end symbols", total);
+    if (total > 0) fail($sformatf("%0d far-end symbols decided wrongly", total));
+  endtask
+
   task automatic test_ring_capture();
     logic [31:0] data;
     logic [31:0] drop_base;
@@ -1018,6 +1324,7 @@ module bluestem_pcc_tb;
   task automatic check_capture(int words);
     logic [31:0] data;
     int offset;
+    int mismatches;
     for (int a = 0; a < words; a++) begin
       reg_write(CAP_ADDR, a);
       reg_read(CAP_DATA, data);
@@ -1032,11 +1339,17 @@ module bluestem_pcc_tb;
       end
     end
     if (offset < 0) fail("capture start not found in the model residual");
-    for (int a = 0; a < words; a++)
-      if (model.residual[offset+a] != captured[a])
-        fail($sformatf("capture word %0d: %0d %0d, model %0d %0d", a, captured[a].re, captured[a].im,
-                       model.residual[offset+a].re, model.residual[offset+a].im));
-    $display("capture of %0d words matches the model residual from sample %0d", words, offset);
+    mismatches = 0;
+    for (int a = 0; a < words; a++) begin
+      if (model.residual[offset+a] != captured[a]) begin
+        if (mismatches < 8)
+          $display("capture word %0d: %0d %0d, model %0d %0d", a, captured[a].re, captured[a].im,
+                   model.residual[offset+a].re, model.residual[offset+a].im);
+        mismatches++;
+      end
+    end
+    if (mismatches > 0) fail($sformatf("%0d of %0d capture words differ from the model residual", mismatches, words));
+    else $display("capture of %0d words matches the model residual from sample %0d", words, offset);
   endtask
 
   task automatic reset_pulse(ref logic signal, input real hold_ns);
@@ -1247,19 +1560,18 @@ module bluestem_pcc_tb;
     stop_run();
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.51;
-    void'($urandom(seed));
-    trace_ring = $test$plusargs("trace_ring");
-    case (test_name)
-      "drift": watchdog_us = 600.0;
-      "refwin": watchdog_us = 800.0;
-      "ring_capture": watchdog_us = 4000.0;
-      default: watchdog_us = 600.0;
+  function automatic real test_watchdog(string name);
+    case (name)
+      "refwin": return 800.0;
+      "start_index": return 800.0;
+      "deskew_phase": return 2000.0;
+      "ring_capture": return 4000.0;
+      default: return 600.0;
     endcase
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "nominal": test_nominal();
       "drift": test_drift();
@@ -1272,8 +1584,34 @@ module bluestem_pcc_tb;
       "deskew": test_deskew();
       "refwin": test_refwin();
       "ring_capture": test_ring_capture();
-      default: fail("unknown test");
+      "start_index": test_start_index();
+      "deskew_phase": test_deskew_phase();
+      "saturation": test_saturation();
+      "wander": test_wander();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // +test takes one name or several joined by commas, which run in turn from their own bring-up
+  string test_list[$];
+
+  initial begin
+    int first;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.51;
+    void'($urandom(seed));
+    trace_ring = $test$plusargs("trace_ring");
+    first = 0;
+    for (int c = 0; c <= test_name.len(); c++) begin
+      if (c == test_name.len() || test_name[c] == ",") begin
+        test_list.push_back(test_name.substr(first, c - 1));
+        first = c + 1;
+      end
+    end
+    watchdog_us = 0.0;
+    foreach (test_list[t]) watchdog_us += test_watchdog(test_list[t]);
+    foreach (test_list[t]) run_test(test_list[t]);
     $display("%s: %0d runs compared with the model, %0.1f us simulated", test_name, runs_compared,
              $realtime / 1000.0);
     if (!failed) $display("BENCH PASS");
