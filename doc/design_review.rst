@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. Each row gives the failing case, its
 severity, the fix that the specification now carries or the reason for none,
 and the test or run that covers it. Rows R1 to R11 come from the review of the
-first plan, rows C1 to C6 from a second reading of the plan, and rows N1 on
-from the review of the changed plan.
+first plan, rows C1 to C6 from a second reading of the plan, rows N1 to N8
+from the review of the changed plan, and rows F1 to F7 from the review of the
+plan as fixed at the RTL freeze (planned size, scan chain count, fixed
+outline, far-end operating condition).
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +130,15 @@ from the review of the changed plan.
      - Nothing tracks the far-end symbol clock. A far end 1 ppm fast at
        25 Msym/s walks out of the 4-symbol equalizer span in about 80 ms.
      - high
-     - Still open. The resampler follows the transmit writer, and no timing
-       recovery exists for the far end. Adding one changes the datapath and
-       its stage tables, and has not been planned yet.
-     - None yet; listed as open in the README.
+     - Limited for release 1.0, which supports only a far end whose symbol
+       clock is frequency-locked to tx_clk (a far end that loop-times its
+       transmit clock from its receiver). Its symbol phase is free and may
+       wander slowly within the range that the interface states. Far-end
+       timing recovery, an interpolator and timing error detector ahead of
+       the equalizer, is the first change planned after release 1.0, with its
+       own review.
+     - Bench run ``wander`` within the stated range; the limitation is listed
+       in the README and the release notes.
    * - C2
      - Resets asserted asynchronously into synchronous reset logic reach the
        two copies of the ring request toggle on different edges, so a ring
@@ -158,7 +165,7 @@ from the review of the changed plan.
        on a measurement of two asynchronous clocks, so a run with the trim on
        is exact only given its trim values; the bench compares per sample
        only with the trim off.
-     - Bench runs ``refwin`` and ``drift``.
+     - Bench runs ``refwin``, ``start_index`` and ``drift``.
    * - C5
      - No rule said what happens when the decision buffer is full.
      - medium
@@ -239,3 +246,75 @@ from the review of the changed plan.
      - Fixed. The pointer synchronizer and the fill count are on the
        ungated branch.
      - Bench run ``resets_tx`` with the reset while idle.
+   * - F1
+     - The far end's symbols reach this receiver at the rate of change of the
+       loop delay, even when its transmit clock is loop-timed. At 0.1 m/s of
+       range rate at each station the far-end phase moves 1.33 ns/s, so a
+       phase that starts at the centre of the 4-symbol (160 ns at 25 MBd)
+       equalizer span leaves it within a minute.
+     - high
+     - Not fixed in release 1.0. Far-end timing recovery ahead of the
+       equalizer is the first change planned after it; it changes the
+       datapath and the outline and gets its own review. The interface
+       states the supported condition (far-end symbol clock
+       frequency-locked to tx_clk, phase within the tolerated wander), and
+       the README and release notes list the limitation.
+     - Bench run ``wander``: the far-end symbol phase swept slowly across
+       the stated range during a compared run.
+   * - F2
+     - The plan asks for a tolerated wander but gives no figure, so an
+       integrator has nothing to hold a far end to and the bench run has no
+       limit.
+     - medium
+     - Fixed in the interface, which states the tolerated wander: 0.1 lane
+       sample either way at no more than 0.2 samples in 2,048 symbols. This
+       is far less than the equalizer's span, since every run starts the
+       equalizer from its centre tap.
+     - Bench run ``wander`` (0 wrong symbols in two runs). The case
+       ``wander_wide`` (0.15 sample) gives 11 to 16 wrong symbols and is kept
+       out of the bench.
+   * - F3
+     - Nothing detects a far end outside the condition. Wrong decisions
+       remodulated and subtracted double the far-end power in the replica's
+       error, so the own-carrier residual rises.
+     - medium
+     - Not fixed in release 1.0, whose RTL is frozen. A lock detector that
+       stops the remodulated subtraction belongs to the timing-recovery
+       change. Firmware can watch the slicer error through the capture
+       read-back.
+     - None; listed as open in the README.
+   * - F4
+     - A chain count that follows the flip-flop count ties the port list to
+       the netlist: one more tap pair (about 220 flip-flops) needs a 15th core
+       chain, and the scan ports change width.
+     - medium
+     - No change to the plan. The 18 chains are fixed in the top at RTL
+       freeze, and a change of ``REPLICA_TAPS`` is a new freeze. The stitcher
+       stops when a domain's chain count differs from ceil(flip-flops / 600).
+     - The stitching step of every run; the floorplan check's chain count per
+       domain; the scan shift simulation through all 18 chains.
+   * - F5
+     - The plan's unit table sums to about 30,400 cells at 12 taps, against
+       the planned 81,800, so a third of the block is in no unit.
+     - medium
+     - Fixed. The specification derives the size from the multipliers of
+       each unit at the stated throughput and gives the synthesized count of
+       each unit beside it.
+     - Synthesis report of every run; "Floorplan and sizes" in the
+       specification.
+   * - F6
+     - The fixed outline leaves about 1,400 cells of room within the
+       utilization band, so no datapath change fits it, timing recovery
+       included (about 56.6% starting utilization).
+     - medium
+     - No change for release 1.0. A datapath change after the freeze is a new
+       RTL freeze, with the outline derived again at 52%.
+     - The floorplan check of starting utilization in CI.
+   * - F7
+     - In the functional mode the scan outputs have no budget, so 18
+       endpoints would be unconstrained.
+     - low
+     - No change needed. The functional constraints give every scan input
+       and output 40% of the period of its chain's clock.
+     - The early sign-off check in CI (unconstrained endpoints), and the
+       timing check in both modes.
