@@ -280,8 +280,7 @@ outline, far-end operating condition).
      - medium
      - Not fixed in release 1.0, whose RTL is frozen. A lock detector that
        stops the remodulated subtraction belongs to the timing-recovery
-       change. Firmware can watch the slicer error through the capture
-       read-back.
+       change. Firmware can stop the adaptation through ``CTRL.ADAPT_EN``.
      - None; listed as open in the README.
    * - F4
      - A chain count that follows the flip-flop count ties the port list to

@@ -383,6 +383,28 @@ otherwise. Records of the runs that decided something are beside this table.
      - none
      - 0 (router, sign-off)
      - third-pass.rst
+   * - r25
+     - fb72eb3 with 18 scan ports (37e7f58)
+     - GDS, final report; sign-off timing only
+     - 81,758
+     - not read
+     - -0.177 (placed); -0.562 (tree); -1.266 (global route); -0.320 (routed, slow SPEF); +0.075 (ECO, placed); -0.174 (final, kit views); +0.093 (sign-off timing)
+     - -5.3; -6.1; -145.2; -2.9; 0; -0.5; 0
+     - +0.032 (fast, final); +0.052 (sign-off timing)
+     - none
+     - 0 (router)
+     - closure.rst
+   * - r26
+     - as r25, clock tree of 82248c1
+     - GDS, final report
+     - 81,758
+     - not read
+     - -0.177 (placed); -0.486 (tree); -1.252 (global route); -0.636 (routed, slow SPEF); +0.003 (ECO, placed); +0.097 (final, sign-off's views)
+     - -5.3; -3.4; -145.9; -4.3; 0; 0
+     - +0.039 (fast, final)
+     - none
+     - 0 (router)
+     - closure.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in
