@@ -70,3 +70,20 @@ reason = "held while the toggle crosses"
 module = "pcc_carrier_loop"
 text = ["detector <= detector_shifted > SAMPLE_MAX", "detector_shifted < SAMPLE_MIN"]
 reason = "The detector is (im z' re b - re z' im b) >>> 8 with 16-bit parts of z' and point parts of at most 104, so its magnitude is at most 2 x 32768 x 104 / 256 = 26,624 and neither saturation arm can be reached."
+
+# committed hand-off views against the ones that make views builds from the judged run
+[[rebuilt]]
+committed = "views/bluestem_pcc.lef"
+built = "build/$run/views/bluestem_pcc.lef"
+
+[[rebuilt]]
+committed = "views/bluestem_pcc_slow.lib"
+built = "build/$run/views/bluestem_pcc_slow.lib"
+
+[[rebuilt]]
+committed = "views/bluestem_pcc_typ.lib"
+built = "build/$run/views/bluestem_pcc_typ.lib"
+
+[[rebuilt]]
+committed = "views/bluestem_pcc_fast.lib"
+built = "build/$run/views/bluestem_pcc_fast.lib"
