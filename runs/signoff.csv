@@ -1,16 +1,16 @@
 name,figure,value
 bluestem_pcc,bench_throughput_msps,58.47
-bluestem_pcc,cell_area_um2,1.60117e+06
-bluestem_pcc,core_area_um2,3.93192e+06
-bluestem_pcc,die_area_um2,4.13898e+06
+bluestem_pcc,cell_area_um2,1.60795e+06
+bluestem_pcc,core_area_um2,3.94425e+06
+bluestem_pcc,die_area_um2,4.14536e+06
 bluestem_pcc,excepted_endpoints,1452
 bluestem_pcc,exceptions,12
-bluestem_pcc,hold_slack_ns,0.033025
+bluestem_pcc,hold_slack_ns,0.054605
 bluestem_pcc,max_delays_ns,6
 bluestem_pcc,multicycles,3
 bluestem_pcc,period_ns,8.51
-bluestem_pcc,power_mw,87.7849
-bluestem_pcc,setup_slack_ns,-0.038585
-bluestem_pcc,synth_cells,168394
-bluestem_pcc,timed_endpoints,38618
-bluestem_pcc,wire_length_um,4.12213e+06
+bluestem_pcc,power_mw,88.1875
+bluestem_pcc,setup_slack_ns,0.208284
+bluestem_pcc,synth_cells,169195
+bluestem_pcc,timed_endpoints,38694
+bluestem_pcc,wire_length_um,4.12999e+06
