@@ -16,7 +16,7 @@ Pins are grouped by edge, each group in one ordered run near the middle of
 its edge, from south to north on the west and east edges and from west to
 east on the north and south edges. Buses run from bit 0 upwards, and each
 lane clock sits between bits 5 and 6 of its data. Pin positions are those of
-r25, whose floorplan is the frozen one, in um from the die's lower left
+r27, whose floorplan is the frozen one (r25 has the same pins), in um from the die's lower left
 corner. Pins are 2.1 um apart on Metal3 and 2.4 um apart on Metal2.
 
 =========== ============================================= ====== ==========================
@@ -64,26 +64,28 @@ sink of the clock, macros included and clock gates left out, without derate.
 The registers that capture from an input port or launch to an output port lie
 within that range, and their own range is the one that the port budgets see.
 
-Clock arrival in ns at the registers on port paths of r25's final database,
-without derate, each corner on its own extraction. The Liberty columns are
-pending until the views of r25 or of the release run are built, and the
-typical corner with them, since its view is written on the SPEF view.
+Clock arrival in ns at the registers on port paths of the release run's
+(r27) final database, without derate, each corner on its own extraction, and
+the insertion that each Liberty view of r27 carries:
 
-=========== ========= =============== =============== ============ ============
-clock       port      slow corner,    fast corner,    Liberty,     Liberty,
-            registers min / max       min / max       slow         fast
-=========== ========= =============== =============== ============ ============
-clk_core    172       2.129 / 2.720   0.897 / 1.203   pending      pending
-lane_i_clk  16        0.894 / 0.932   0.382 / 0.413   pending      pending
-lane_q_clk  17        0.937 / 1.001   0.401 / 0.431   pending      pending
-tx_clk      25        0.898 / 1.232   0.379 / 0.584   pending      pending
-ring_clk    97        0.558 / 0.616   0.234 / 0.269   pending      pending
-=========== ========= =============== =============== ============ ============
+=========== ========= =============== =============== =============== ===============
+clock       port      slow corner,    fast corner,    Liberty slow,   Liberty fast,
+            registers min / max       min / max       min / max       min / max
+=========== ========= =============== =============== =============== ===============
+clk_core    172       1.859 / 2.101   0.828 / 0.931   1.788 / 2.369   0.756 / 1.036
+lane_i_clk  16        0.903 / 0.935   0.390 / 0.415   0.903 / 1.004   0.390 / 0.437
+lane_q_clk  17        0.938 / 0.999   0.401 / 0.432   0.938 / 1.031   0.399 / 0.443
+tx_clk      25        0.890 / 1.028   0.372 / 0.456   0.882 / 1.057   0.368 / 0.505
+ring_clk    97        0.562 / 0.635   0.232 / 0.275   0.562 / 0.635   0.232 / 0.275
+=========== ========= =============== =============== =============== ===============
+
+The typical view carries clk_core 1.135 / 1.501 ns, lane_i_clk 0.571 / 0.646,
+lane_q_clk 0.592 / 0.659, tx_clk 0.558 / 0.695 and ring_clk 0.353 / 0.407 ns.
 
 Clock gates also capture from ports: eight on clk_core, whose enables take
 ``dec_ready``, and two on tx_clk, whose enables take ``tx_valid`` and
 ``tx_marker``. Their clock arrives earlier than the registers' (clk_core
-2.124 to 2.185 ns, tx_clk 0.416 to 0.466 ns on r25 at the slow corner), and
+1.518 to 1.554 ns, tx_clk 0.411 to 0.457 ns on r27 at the slow corner), and
 the Liberty view counts them as no sinks.
 
 ``tools/port_insertion.tcl`` prints both, one corner a session, on the
@@ -91,15 +93,14 @@ parasitics that the corner's view was written on:
 
 .. code-block:: text
 
-   BUILD_DIR=build/r25 CORNER=slow LIBERTY=build/r25/views/bluestem_pcc_slow.lib \
+   BUILD_DIR=build/bluestem_pcc CORNER=slow LIBERTY=build/bluestem_pcc/views/bluestem_pcc_slow.lib \
      openroad -exit tools/port_insertion.tcl
 
 The block's own clock targets at the slow corner are 0.6 ns of skew and
 2.7 ns of insertion for clk_core, and 0.5 ns and 2.7 ns for each lane clock.
-On r25 clk_core misses both, with 0.693 ns of skew and 2.856 ns of insertion
-(the latest flip-flops are ``dec_out`` entries on the ungated branch), and
-the lane clocks meet them, I with 0.100 ns and 1.060 ns, Q with 0.071 ns and
-1.083 ns (``make check-clock-skew``, with derate).
+On r27 clk_core has 0.474 ns of skew and 2.420 ns of insertion, lane I
+0.078 ns and 1.054 ns, lane Q 0.069 ns and 1.083 ns (``make
+check-clock-skew``, with derate).
 
 Port timing
 -----------
@@ -145,8 +146,8 @@ Every input, the clock ports included, is timed as driven by
 port more weakly or loads it more must time the port with its own values. The
 reset ports are asynchronous. Each reaches only the first stage of its
 synchronizers, within 6.0 ns, and has no hold check. The port budgets are met
-at sign-off on r24 with +0.287 ns of output setup slack and +0.112 ns of
-output hold slack.
+at sign-off on r27 with +0.864 ns of output setup slack and +0.147 ns of
+output hold slack (shift mode, fast corner).
 
 Resets
 ------
@@ -182,11 +183,11 @@ stages are always adjacent. The macros are not scanned.
 ============ ============ =========== =====
 scan bits    domain       flip-flops  run
 ============ ============ =========== =====
-0            lane_i_clk   451         r25
-1            lane_q_clk   451         r25
-2            tx_clk       112         r25
-3            ring_clk     101         r25
-4 to 17      clk_core     594 each    r25
+0            lane_i_clk   451         r27
+1            lane_q_clk   451         r27
+2            tx_clk       112         r27
+3            ring_clk     101         r27
+4 to 17      clk_core     594 or 595  r27
 ============ ============ =========== =====
 
 Every chain of a run is listed in order, flip-flop by flip-flop, in
@@ -198,14 +199,14 @@ Supply
 The supply pins are the block's vertical TopMetal1 straps, 2.4 um wide,
 over the core rows from about y 22 to 1,637 um. Each net has 41 straps at a
 60 um pitch, VDD centred at x = 31.8 + 60 k um and VSS at x = 61.8 + 60 k um
-for k = 0 to 40 (r25). A VDD and VSS pair is centred on the channel between
+for k = 0 to 40 (r27). A VDD and VSS pair is centred on the channel between
 the reference macro columns.
 
 The chip feeds the block from its own TopMetal2 straps, with vias where they
 cross the block's TopMetal1 straps. The block's share of the static IR drop is
 3% per rail, counted from those crossings, and the chip budgets its own drop
-from the pads to the crossings on top. Sign-off on r24 measured 0.138% on the
-block at 88.00 mW (its workload at the typical corner, about 73 mA at 1.20 V),
+from the pads to the crossings on top. Sign-off on r27 measured 0.074% on the
+block at 88.19 mW (its workload at the typical corner, about 73 mA at 1.20 V),
 with every TopMetal1 strap fed over its whole length. The drop along a strap
 between two of the chip's crossings is therefore not in that figure, and the
 chip's TopMetal2 pitch must be checked against the 3% share.

@@ -624,7 +624,7 @@ the smaller units add 7,381 cells to the sum.
 The first plan put the block at 31,000 cells. That figure was an estimate,
 and the general multipliers alone come to 32,248 cells. Synthesized flat, the
 block holds 81,758 logic cells with ``REPLICA_TAPS`` at 12 (r24, and r25 on
-the same RTL), fewer than the sum of the units alone because flattening
+the same RTL) and 81,524 at the release run r27, fewer than the sum of the units alone because flattening
 merges logic across them. The smallest replica length was kept for that
 reason. Logic cells exclude the buffers that the floorplan removes, the ties
 and the macros.
@@ -660,8 +660,9 @@ scan chains                  18, each of one clock domain, at most 600
 The core was sized at r24 from that run's netlist and has been fixed since.
 On r25's floorplan the cells after scan replacement take 1,286,914 um2, so the
 starting utilization is (1,286,914 + 762,040) / 3,944,246 = 51.95%, as at
-r24. The clk_core domain holds 8,316 flip-flops, which need
-8,316 / 600 = 13.9, so 14 chains, of 594 each.
+r24. On r27 they take 1,288,952 um2, or 52.00%. The clk_core domain holds
+8,316 flip-flops at r25 (8,318 at r27, with the run count's toggle), which
+need 8,318 / 600 = 13.9, so 14 chains, of 594 or 595 each.
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 followpins,
 horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's
