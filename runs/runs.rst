@@ -405,6 +405,17 @@ otherwise. Records of the runs that decided something are beside this table.
      - none
      - 0 (router)
      - closure.rst
+   * - r27
+     - 3452921 (release 1.0)
+     - GDS, views, sign-off (SIGNOFF PASS), own checks
+     - 81,524
+     - 1,607,952 (final, sign-off)
+     - -0.188 (placed); -0.332 (tree); -1.094 (global route); -0.584 (routed, slow SPEF); +0.001 (ECO, placed, kit views); +0.208 (final, sign-off's views); +0.208 (sign-off)
+     - -3.8; -10.7; -147.1; -2.7; 0; 0; 0
+     - +0.059 (fast, func, final); +0.055 (sign-off)
+     - none
+     - 0 (router, sign-off)
+     - closure.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in
