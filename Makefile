@@ -202,6 +202,7 @@ check-floorplan-bad:
 	@grep -q "SCD of ack_crossing.stage2 is driven by nothing" $(B)/check-floorplan-bad.log
 	@grep -q "scan_out.4. is driven by nothing" $(B)/check-floorplan-bad.log
 	@grep -q "no port scan_in.0. or scan_out.0." $(B)/check-floorplan-bad.log
+	@grep -q "signal net status is routed on TopMetal1" $(B)/check-floorplan-bad.log
 	@echo "floorplan check rejects the bad case"
 
 # the project's own checks, one file each under mk/. Each adds its target to OWN_CHECKS and the target
@@ -210,12 +211,17 @@ OWN_CHECKS :=
 OWN_CHECKS_BAD :=
 include $(sort $(wildcard mk/*.mk))
 
-# the whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks.
-# every part runs even after a failure, and any failure fails the target.
-signoff: gds views
+# The whole sign-off from a clean checkout: release 1.0 to GDS and its views, the lock monitor ECO on it
+# with its own views, the command on both configurations side by side, and the own checks on both
+# databases. Every part runs even after a failure, and any failure fails the target.
+signoff: gds views lockmon
 	@status=0; \
-	signoff run signoff/bluestem_pcc.toml --out build/signoff || status=1; \
+	signoff run signoff/bluestem_pcc.toml --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/bluestem_pcc_lockmon.toml --out build/signoff-lockmon > build/signoff-lockmon.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	tail -3 build/signoff.log build/signoff-lockmon.log; \
 	$(MAKE) -k check-floorplan check-floorplan-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) || status=1; \
+	$(MAKE) -k lockmon-checks || status=1; \
 	exit $$status
 
 clean:

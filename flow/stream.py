@@ -39,5 +39,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(os.path.join(build_dir, "9_final.gds"))
+# time stamps are written as zeros, so that one database always streams to the same file
+output = os.environ.get("STREAM_OUTPUT", os.path.join(build_dir, "9_final.gds"))
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"stream: {len(abstracts)} cells from GDS, top {top.name}")

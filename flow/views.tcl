@@ -19,7 +19,29 @@ switch $view {
         # the extraction rules hold one corner
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $rcx_rules
-        write_spef $views_dir/$design_top.spef
+        set spef $views_dir/$design_top.spef
+        write_spef $spef.written
+
+        # the date of writing is replaced by the epoch, so that one database always gives the same view
+        set written [open $spef.written]
+        set view [open $spef.new w]
+        fconfigure $written -translation binary
+        fconfigure $view -translation binary
+        set dated 0
+        for {set line_number 1} {$line_number <= 20 && [gets $written line] >= 0} {incr line_number} {
+            if {[string match {\*DATE *} $line]} {
+                puts $view {*DATE "00:00:00 Thursday January 01, 1970"}
+                set dated 1
+                break
+            }
+            puts $view $line
+        }
+        if {!$dated} { error "no *DATE line in the header of $spef.written" }
+        fcopy $written $view
+        close $written
+        close $view
+        file rename -force $spef.new $spef
+        file delete $spef.written
     }
     liberty {
         # the slow and fast views on their corners' parasitics, the typical one on the nominal extraction

@@ -1,7 +1,7 @@
 # scan shift simulation of the final netlist, cells from Liberty
 SCAN_NETLIST ?= $(B)/9_final.v
 SCAN_CHAINS ?= $(B)/scan_chains.txt
-SCAN_SHIFT_DIR = $(B)/scan_shift
+SCAN_SHIFT_DIR = $(MEASURE_DIR)/scan_shift
 SCAN_LIBRARY = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 SCAN_VERILATOR = verilator --binary --timing -j 4 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
@@ -11,9 +11,13 @@ SCAN_VERILATOR = verilator --binary --timing -j 4 --x-initial unique -Wno-fatal 
 OWN_CHECKS += check-scan-shift
 OWN_CHECKS_BAD += check-scan-shift-bad
 
-# the netlist and the listing of the build come with its databases
+# The netlist and the listing of the flow's build come with its databases. In another build folder
+# (the ECO's, or a copy) they are taken as they are, because the flow's rules there would write
+# into BUILD_DIR.
+ifeq ($(B),$(BUILD_DIR))
 scan_shift_inputs = $(patsubst $(B)/9_final.v,$(B)/9_final.odb,$(patsubst $(B)/scan_chains.txt,$(B)/5_stitch.odb,\
 	$(SCAN_NETLIST) $(SCAN_CHAINS)))
+endif
 
 # the macros are not scanned, so their Liberty views serve as empty shells
 $(SCAN_SHIFT_DIR)/cells.v: tests/scan/clock_gate.v mk/scan.mk

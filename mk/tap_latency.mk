@@ -5,13 +5,16 @@ OWN_CHECKS_BAD += check-tap-latency-bad
 
 TAP_LATENCY_LIMIT_CYCLES = 8
 TAP_LATENCY_BAD_BENCH = $(MEASURE_DIR)/bench-bad/obj/bluestem_pcc_tb
+TAP_LATENCY_BAD_SOURCES = $(BENCH_SOURCES) tests/cases/tap_latency_lost_update.sv
 
 check-tap-latency: $(MEASURE_BENCH)
 	python3 tests/tap_latency/tap_record.py --bench $(MEASURE_BENCH) --design $(DESIGN_JSON) \
 		--logs $(MEASURE_DIR)/tap_latency --limit-cycles $(TAP_LATENCY_LIMIT_CYCLES)
 
-$(TAP_LATENCY_BAD_BENCH): $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_MONITORS) tests/cases/tap_latency_lost_update.sv
-	$(verilate_bench)
+$(MEASURE_DIR)/bench-bad/inputs: $(TAP_LATENCY_BAD_SOURCES) $(DESIGN_JSON) FORCE
+	$(bench_stamp)
+$(TAP_LATENCY_BAD_BENCH): $(MEASURE_DIR)/bench-bad/inputs
+	$(call verilate_bench,$(TAP_LATENCY_BAD_SOURCES))
 
 # a tap update strobe dropped in one pair must fire the RTL assertion and fail the record
 check-tap-latency-bad: $(TAP_LATENCY_BAD_BENCH)

@@ -156,6 +156,8 @@ if {$max_signal_layer ne "Metal5" || $min_signal_layer ne "Metal1"} {
 set tech [[$block getDataBase] getTech]
 set signal_top [[$tech findLayer $max_signal_layer] getRoutingLevel]
 set topmetal2 [$tech findLayer TopMetal2]
+set shape_opcodes [lmap name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT} {set ::odb::dbWireDecoder_$name}]
+set decoder [odb::new_dbWireDecoder]
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
@@ -173,9 +175,14 @@ foreach net [$block getNets] {
         }
     }
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach layer [lsort -unique [lmap box [[$net getWire] getGeometry] {[$box getTechLayer] getName}]] {
-        if {[[$tech findLayer $layer] getRoutingLevel] > $signal_top} {
-            violation "signal net [$net getName] is routed on $layer"
+    set layers {}
+    $decoder begin [$net getWire]
+    for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+        if {$opcode in $shape_opcodes} { dict set layers [$decoder getLayer] 1 }
+    }
+    foreach layer [dict keys $layers] {
+        if {[$layer getRoutingLevel] > $signal_top} {
+            violation "signal net [$net getName] is routed on [$layer getName]"
         }
     }
 }

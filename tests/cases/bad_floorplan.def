@@ -36,7 +36,8 @@ NETS 7 ;
       ( spare_flag CLK ) ;
     - scan_in[4] ( PIN scan_in[4] ) ( ack_crossing.stage1 SCD ) ;
     - ack_stage1 ( ack_crossing.stage1 Q ) ( ack_crossing.stage2 D ) ( status_flag SCD ) ;
-    - status ( status_flag Q ) ;
+    - status ( status_flag Q )
+      + ROUTED TopMetal1 ( 1200000 600000 ) ( 1300000 * ) ;
     - ack_synced ( ack_crossing.stage2 Q ) ( reset_sync.stage1 SCD ) ;
     - scan_out[4] ( PIN scan_out[4] ) ;
 END NETS

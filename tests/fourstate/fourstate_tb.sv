@@ -11,6 +11,7 @@ module fourstate_tb;
   localparam logic [7:0] DEC_COUNT = 8'h13;
   localparam logic [31:0] ENABLE = 32'h01;
   localparam logic [31:0] ALL_ADAPT = 32'h0E;
+  localparam logic [31:0] LOCK_ENABLE = 32'h20;
 
   logic clk_core = 0;
   logic lane_i_clk = 0;
@@ -244,12 +245,14 @@ module fourstate_tb;
     reg_read(FLAGS, data);
     reg_read(STATUS, data);
 
-    // the canceller runs again after the resets
+    // The canceller runs again after the resets with CTRL bit 5 set, which in release 1.1 (cfg_lock_en)
+    // gates the remodulation with the far-end lock. Release 1.0 ignores the bit.
     start_decisions = decisions;
-    reg_write(CTRL, ALL_ADAPT | ENABLE);
+    reg_write(CTRL, ALL_ADAPT | LOCK_ENABLE | ENABLE);
     #12000;
     reg_write(CTRL, ALL_ADAPT);
     wait_gate(0, 5.0);
+    reg_read(FLAGS, data);
     #2000;
 
     $display("FIGURE fourstate_core_samples %0d", core_samples);
