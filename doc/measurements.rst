@@ -6,7 +6,10 @@ judged by sign-off: how closely the bits of each Gray-coded pointer arrive at
 their first synchronizer stage, and how much standard-cell power the block
 draws while idle against full load. Each has an own check (``make
 check-gray-bus``, ``make check-idle-power``) and a case that shows it failing
-(``make check-gray-bus-bad``, ``make check-idle-power-bad``).
+(``make check-gray-bus-bad``, ``make check-idle-power-bad``). The final
+database is also timed on the kit's own revision of the standard-cell views
+(``make kit-timing``), which sign-off does not read. Each target takes the
+build folder from ``B`` and writes under it.
 
 Gray-bus arrival
 ----------------
@@ -113,56 +116,158 @@ idle        ``idle``,      1 us after the root gate closes behind the first run
             seed 4         (39,422.046 ns on r27)
 =========== ============== ======================================================
 
-The bench checks that the window's state holds to its end: the run keeps
-running through the full-load window, and the gate stays closed through the
-idle one. Power is computed by OpenSTA on the final database with the slow
-corner's Liberty and extraction. The activity comes from the RTL simulation's
-dump. Each flip-flop of the netlist takes the activity of the register bit
-whose name it carries, each input port that of its signal, and every other
-net is propagated from them. On r27, 9,233 of the 9,433 flip-flops and all 71
-input port bits were found in the dump, and 97.9% of the flip-flop outputs
-were annotated in both windows. The other 200 flip-flops are registers that
-synthesis renamed or merged (the equalizer's lane operands, the carrier
-loop's detector products, the resampler's ``c1`` delay line and two of its
-stage flags), and they are propagated.
+Both runs simulate the final netlist (``9_final.v``) in the bench, with the
+cells' functions read from the kit's Liberty by Yosys, the clock gate modelled
+from its statetable and the kit's SRAM models. The bench checks the decisions
+against its model as it does on the RTL, and the window's state must hold to
+its end: the run keeps running through the full-load window, and the gate
+stays closed through the idle one. Every run must end in ``BENCH PASS``.
+
+Verilator counts the rising and falling transitions of every wire and port of
+the block (toggle coverage, kept off the cells, the macros and the bench).
+The counts are zeroed when the window opens and written when it closes, and
+each net's transitions over the window give the activity of all the pins on
+it. The simulation has no delays, so glitches are not counted, as at
+sign-off. The counts carry no high time, so every pin takes a duty of 0.5,
+which moves only the state-dependent leakage and internal power. At least
+99% of the standard-cell pins must be annotated. On r27 all 109,024 nets were
+counted, which annotates 99.72% of the 333,428 standard-cell pins. OpenSTA
+keeps its own activity on the rest. The 510 pins on the clock roots ahead of
+every gate take the clock's activity, which equals their counts. The other 430
+pins, on 311 nets, 192 of them the read data of the six SRAM macros, are left
+without activity. In the full-load window 279 of those nets did not switch,
+and the other 32 switched at most 32 times.
+
+Power is computed by OpenSTA at the typical corner on sign-off's Liberty for
+power (the flow scripts' copy of the kit's views, revision 0.1.3), with the
+nominal extraction, which is the slow corner's SPEF with its capacitance scale
+of 1.12 taken out. The six SRAM macros are left out, because the limit
+concerns the logic that the root gate stops. The capture macros sit on the
+ungated branch and the reference macros' write ports on tx_clk, and both keep
+their clocks while idle. Their pins now take the counted activity too, which
+raises their figure at full load from 2.379 mW (propagated, same corner) to
+12.965 mW.
 
 ======================== ============= ============
-r27, slow corner         full load     idle
+r27, typical corner      full load     idle
 ======================== ============= ============
-sequential               79.118 mW     1.982 mW
-combinational            119.633 mW    0.776 mW
-clock                    29.501 mW     2.560 mW
-standard cells           228.251 mW    5.318 mW
-SRAM macros, left out    1.875 mW      1.640 mW
+sequential               36.357 mW     3.119 mW
+combinational            22.522 mW     0.393 mW
+clock                    36.096 mW     4.810 mW
+standard cells           94.975 mW     8.323 mW
+SRAM macros, left out    12.965 mW     5.380 mW
 ======================== ============= ============
 
-Idle power is 2.33% of full load on r27 (r25: 2.27%, r24: 2.32%), against
-the 15% limit. The six SRAM macros are left out because the limit concerns the logic that the root gate stops. The macros
-barely follow the gate. The capture macros sit on the ungated branch and the
-reference macros' write ports on tx_clk, and both keep their clocks while
-idle, so their power fell only from 1.875 to 1.640 mW. With the macros
-counted, the ratio would be 3.02% on r27. In the failing case the dump holds
-the block under another instance name, no flip-flop is annotated, and the
-check stops on the annotation.
+Idle power is 8.76% of full load on r27, against the 15% limit. The same
+counts at the slow corner (kit revision 0.1.4, slow extraction) give 76.993
+and 6.703 mW, or 8.71%, so the ratio barely depends on the corner. In the
+failing case the counts hold the block under another instance name, no net is
+found, and the check stops on the annotation. ``make check-idle-power
+B=build/bluestem_pcc_lockmon DESIGN_JSON=eco/lockmon/design.json`` measures
+the lock-monitor ECO database with its patched bench.
 
-The full-load figure is not sign-off's power figure (88.19 mW on r27), and
-the two must not be compared as they stand:
+The ratio was 2.33% on r27 (r25: 2.27%, r24: 2.32%) while the activity came
+from the RTL simulation's dump: each flip-flop took the activity of the
+register bit whose name it carries, each input port that of its signal, and
+OpenSTA propagated every other net from them, at the slow corner. Propagation
+counts a transition at a gate's output for each transition at an input, as a
+circuit with delays would, and on the adder and multiplier trees of the
+datapath that gives several times the transitions of a simulation without
+delays. The full-load figure read 228.251 mW, 2.6 times sign-off's 88.19 mW.
+The runs below take that gap apart. All are on r27, standard cells only:
 
-================== ================================ ==================================
-                   full load above                  sign-off power
-================== ================================ ==================================
-corner             slow                             typical
-workload           ``nominal``, lanes at 20 ns,     ``workload``, lanes at 17.1 ns,
-                   tx_clk at 40 ns                  tx_clk at 34.2 ns
-span               16 us of a running canceller     the whole bench run
-activity           RTL dump on the flip-flops and   simulation of the final netlist,
-                   ports, propagated elsewhere      at least 95% of the pins
-SRAM macros        left out                         included
-================== ================================ ==================================
+========================================= ========== ============= =========== ==========
+activity, corner                          sequential combinational clock       standard
+                                          (mW)       (mW)          (mW)        cells (mW)
+========================================= ========== ============= =========== ==========
+RTL flip-flops, propagated, slow (0.1.4)  79.118     119.633       29.501      228.251
+the same, slow (0.1.3)                    77.849     114.032       29.117      220.997
+the same, typical (0.1.3)                 87.922     141.362       36.668      265.950
+netlist flip-flops, propagated, typical   70.978     132.642       20.780      224.399
+netlist, every net, ``nominal`` window    36.357     22.522        36.096      94.975
+netlist, every net, ``workload`` window   39.349     26.115        37.711      103.176
+netlist, every net, whole ``workload``    32.855     21.267        32.098      86.219
+sign-off, whole ``workload``              34.715     21.266        32.100      88.081
+========================================= ========== ============= =========== ==========
 
-On r27 the full-load figure, 228.251 mW, is 2.6 times sign-off's. No run has
-taken that gap apart into the differences above, so the idle ratio is the only
-figure of this measurement to quote.
+The slow corner's lower voltage does lower power, by 17% against the typical
+corner, and the 0.1.4 views read 2.6 to 3.3% above the 0.1.3 copy. The
+activity source accounts for the rest: propagated from the flip-flops, whether
+their activity comes from the RTL or from the netlist, the combinational
+logic draws about six times its simulated power. Propagation from the netlist
+flip-flops also lacks their high time, so the clock gates' enables take a
+duty of 0.5 and that run's clock figure is low. With every net counted, the
+``workload`` run at 17.1 ns lanes draws 8.6% more than the ``nominal`` window,
+and over its whole run, which includes the bring-up before the first
+decision, 16% less than over its 16 us window. The whole ``workload`` run
+then matches sign-off's combinational and clock power to 0.01% and reads
+1.86 mW (5.4%) less sequential power. That difference was not traced, and the
+duty of 0.5 is its likely cause.
+
+Standard-cell Liberty revisions
+-------------------------------
+
+The kit's standard cells come in two characterizations. The installed kit
+holds revision 0.1.4 (November 2025), and the flow scripts hold a copy of
+revision 0.1.3 (June 2025). The flow's stages up to the ECO time the cells on
+0.1.4. The final timing report and sign-off time them on the 0.1.3 copy, whose
+stages are 4 to 10% faster. The SRAM macros have one set of views, from the
+kit.
+
+``make kit-timing`` times a final database on the kit's 0.1.4 views, with the
+constraints and extraction of the final timing report: each mode (``func``,
+``shift``) and corner in an openroad session of its own, the slow corner on
+``9_final.slow.spef`` and the fast corner on ``9_final.fast.spef``. Each
+session writes WNS, TNS and failing endpoints of setup and hold, the five
+worst endpoints of each and the cells of the worst path to ``kit_timing/`` in
+the build folder given by ``B``. The script stops if the cell views are not
+revision 0.1.4.
+
+Worst slack of r27 on both revisions, in ns. On 0.1.4 every failing figure
+is listed, and every other TNS is 0:
+
+============ ====== ============ ============ ==========================
+mode, corner check  0.1.3        0.1.4        0.1.4 failing
+============ ====== ============ ============ ==========================
+func, slow   setup  +0.208       -0.027       1 endpoint, TNS -0.027
+func, slow   hold   +0.210       +0.183
+func, fast   setup  +2.750       +2.715
+func, fast   hold   +0.059       +0.032
+shift, slow  setup  +1.573       +1.501
+shift, slow  hold   +0.210       +0.183
+shift, fast  setup  +4.316       +4.275
+shift, fast  hold   +0.059       +0.032
+============ ====== ============ ============ ==========================
+
+On the kit's own views r27 misses setup at the slow corner by 27 ps, on the
+replica product of pair 0, the path that sign-off meets by 0.208 ns on 0.1.3.
+The next four endpoints keep 38 to 55 ps:
+
+.. code-block:: text
+
+   slack    startpoint                                           endpoint
+   -0.027   replica.g_pair[0].u_pair.row_fine_re[1]$_DFFE_PP_    replica.g_pair[0].u_pair.product[21]$_DFFE_PP_
+   0.038    regs.gains[0]$_SDFFE_PN0P_                           replica.g_pair[3].u_pair.step_im[12]$_SDFF_PN0_
+   0.039    remod.estimate_re[6]$_DFFE_PP_                       remod.product_re_sine[19]$_DFF_P_
+   0.053    replica.g_pair[0].u_pair.row_fine_re[1]$_DFFE_PP_    replica.g_pair[0].u_pair.product[19]$_DFFE_PP_
+   0.055    replica.g_pair[0].u_pair.row_fine_re[1]$_DFFE_PP_    replica.g_pair[0].u_pair.product[20]$_DFFE_PP_
+
+The failing path runs through 42 cells: the launching scan flip-flop, eight
+XOR and XNOR gates of the product's first stages, a carry chain of 12
+``nand2`` and 10 ``o21ai_1`` gates closed by an ``a21oi_1``, nine buffers of
+the placement and ECO repairs (``buf_2`` to ``buf_8``) and the capturing
+flip-flop. At 0.1.3 the same endpoint is the worst too, launched from
+``row_fine_re[0]``.
+
+On 0.1.4 the worst hold paths at the fast corner run from
+``replica.g_pair[4].u_pair.work_im[11]`` to the scan input of ``before_im[19]``
+and from ``residual.received[10]`` to the scan input of
+``residual.aligned[38]`` (+0.032 ns each). At the slow corner the worst runs
+from ``ref_window.word_data[31]`` through a hold delay cell and a buffer to the
+data input of reference macro 0 (+0.183 ns). In shift mode the worst setup
+paths are the lane Q buffer reads (``lane_q.buffer[1][2]`` to
+``head_data[2]``). The 0.1.3 report lists no hold paths, so they were not
+compared.
 
 What was run
 ------------
@@ -172,10 +277,18 @@ of commit c1c1fc2):
 
 - ``check-gray-bus`` passed at both corners, and ``check-gray-bus-bad``
   failed as it must, on the slow corner's spread (1.873 ns).
-- ``check-idle-power`` passed at 2.33%, and ``check-idle-power-bad`` failed
-  on the annotation.
 - Sign-off's power check read 88.19 mW on the ``workload`` run at the
   typical corner, and its IR drop check 0.074% on VDD.
 
-Not run: idle power at the fast or typical corner, and a window that covers
-entry into or exit from idle.
+On r27's final files, after the release, with the build folder given as
+``B`` (run record Power and Liberty revisions):
+
+- ``check-idle-power`` passed at 8.76% with the netlist's counts, and
+  ``check-idle-power-bad`` failed as it must, on the annotation (0.00%).
+- ``kit-timing`` reported the figures above, with one failing setup
+  endpoint at the slow corner in func mode.
+- The runs of the table above, each in a session of its own.
+
+Not run: idle power at the fast corner, a window that covers entry into or
+exit from idle, and both checks on the lock-monitor ECO database, which does
+not exist yet.

@@ -8,13 +8,32 @@ module power_window;
   bit broken = 0;
   int transfers = 0;
 
-  // the dump runs on to the end of the bench run, and its reader stops at the printed end time
+  // the final netlist keeps the run controller's flip-flop outputs under their register names
+`ifdef POWER_WINDOW_NETLIST
+  wire running = bluestem_pcc_tb.dut.\run_ctrl.run_start || bluestem_pcc_tb.dut.\run_ctrl.run_active ;
+  wire gate_enable = bluestem_pcc_tb.dut.\run_ctrl.gate_enable ;
+`else
+  wire running = bluestem_pcc_tb.dut.running;
+  wire gate_enable = bluestem_pcc_tb.dut.gate_enable;
+`endif
+
+  // The dump runs on to the end of the bench run, and its reader stops at the printed end time.
+  // A netlist built with toggle coverage counts from the window's start instead, and writes
+  // its counts to the dump's path when the window ends.
   task automatic open_window();
     start_ns = $realtime;
     $display("POWER_WINDOW %s start_ns %0.3f end_ns %0.3f", window, start_ns, start_ns + window_ns);
+    opened = 1;
+`ifdef POWER_WINDOW_COVERAGE
+    $c("Verilated::threadContextp()->coveragep()->forcePerInstance(true);");
+    $c("Verilated::threadContextp()->coveragep()->zero();");
+    #(window_ns);
+    $c("Verilated::threadContextp()->coveragep()->write(", dump_path, ");");
+    $display("POWER_WINDOW counts written at %0.3f ns", $realtime);
+`else
     $dumpfile(dump_path);
     $dumpvars(0, bluestem_pcc_tb.dut);
-    opened = 1;
+`endif
   endtask
 
   initial begin
@@ -22,10 +41,12 @@ module power_window;
     if (!$value$plusargs("power_dump=%s", dump_path)) dump_path = "power.vcd";
     void'($value$plusargs("power_window_ns=%f", window_ns));
 
-    // idle: from 1 us after the root gate closes behind the first run
+    // idle: from 1 us after the root gate closes behind the first run. A netlist simulated from
+    // random initial values may show a run before the first reset, so the run is awaited after it.
     if (window == "idle") begin
-      wait (bluestem_pcc_tb.dut.running === 1'b1);
-      wait (bluestem_pcc_tb.dut.gate_enable === 1'b0);
+      wait (bluestem_pcc_tb.rst_core_n === 1'b1);
+      wait (running === 1'b1);
+      wait (gate_enable === 1'b0);
       #1000.0;
       open_window();
     end
@@ -43,8 +64,8 @@ module power_window;
   // the state that defines the window must hold to its end
   always @(posedge bluestem_pcc_tb.clk_core) begin
     if (opened && $realtime <= start_ns + window_ns && !broken) begin
-      if (window == "idle" && bluestem_pcc_tb.dut.gate_enable !== 1'b0) broken = 1;
-      if (window == "load" && bluestem_pcc_tb.dut.running !== 1'b1) broken = 1;
+      if (window == "idle" && gate_enable !== 1'b0) broken = 1;
+      if (window == "load" && running !== 1'b1) broken = 1;
       if (broken) $display("POWER_WINDOW broken at %0.3f ns", $realtime);
     end
   end
