@@ -35,6 +35,21 @@ units = [
     ("decision output", "#ff7f0e", ("dec_out",)),
     ("ring and registers", "#e377c2", ("ring_node", "regs", "run_ctrl", "ring_reset", "core_reset", "ring_out")),
 ]
+# an ECO's picture marks the cells that its start database does not hold
+start_names = None
+if os.environ.get("START_DEF"):
+    start_names = set()
+    with open(os.environ["START_DEF"]) as start_def:
+        in_components = False
+        for line in start_def:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                start_names.add(line.split()[1].replace("\\", ""))
+added = pya.Region()
+
 named = [pya.Region() for unit in units]
 unnamed = pya.Region()
 macros = pya.Region()
@@ -43,6 +58,8 @@ for instance in top.each_inst():
     master = layout.cell(instance.cell_index).name
     name = str(instance.property("name") or "").replace("\\", "")
     box = instance.bbox()
+    if start_names is not None and name not in start_names and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+        added.insert(box)
     if master.startswith("RM_IHPSG13_"):
         macros.insert(box)
     elif master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
@@ -96,6 +113,10 @@ for box in roots:
     marker += pya.Region(box).sized(round(2.0 / dbu))
 layers.append(draw(marker, "clock root", "#000000", "#000000"))
 
+# added cells drawn large enough to see at the picture's scale
+if start_names is not None:
+    layers.append(draw(added.sized(round(4.0 / dbu)), "added", "#ff00ff", "#ff00ff"))
+
 # legend right of the die, text as polygons
 text = pya.TextGenerator.default_generator()
 legend = pya.Region()
@@ -103,6 +124,8 @@ swatches = []
 x0 = die.right + 80.0
 entries = [(label, colour) for label, colour, prefixes in units]
 entries += [("other logic", "#c8c8c8"), ("SRAM macros", "#6e6e6e"), ("clock root", "#000000")]
+if start_names is not None:
+    entries.append(("cells added by the ECO", "#ff00ff"))
 for row, (label, colour) in enumerate(entries):
     y = die.top - 40.0 - row * 110.0
     swatches.append((pya.Region(pya.Box(round(x0 / dbu), round((y - 60.0) / dbu),

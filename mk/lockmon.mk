@@ -48,10 +48,10 @@ lockmon-patch: $(L)/9_eco_patch.odb
 
 # repair, then routing of the changed nets only, fill and antennas
 $(L)/9_eco.inputs: flow/lockmon/eco_route.tcl flow/lockmon/libraries.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) \
-		$(L)/9_eco_patch.odb $(LOCKMON_START)/9_final.slow.spef $(LOCKMON_START)/9_final.fast.spef FORCE
+		$(L)/9_eco_patch.odb FORCE
 	$(stamp)
 $(L)/9_eco.odb: $(L)/9_eco.inputs
-	BUILD_DIR=$(L) START_DIR=$(LOCKMON_START) $(OPENROAD) flow/lockmon/eco_route.tcl > $(L)/9_eco.log 2>&1 \
+	BUILD_DIR=$(L) $(OPENROAD) flow/lockmon/eco_route.tcl > $(L)/9_eco.log 2>&1 \
 		|| (tail -20 $(L)/9_eco.log; exit 1)
 
 .PHONY: lockmon-eco
@@ -100,7 +100,7 @@ $(LV)/bluestem_pcc.gds: $(L)/9_final.gds
 	cp $< $@
 
 $(L)/9_final.png: flow/picture.py $(L)/9_final.odb
-	BUILD_DIR=$(L) klayout -b -r flow/picture.py > $(L)/picture.log 2>&1 || (tail -20 $(L)/picture.log; exit 1)
+	BUILD_DIR=$(L) START_DEF=$(LOCKMON_START)/9_final.def klayout -b -r flow/picture.py > $(L)/picture.log 2>&1 || (tail -20 $(L)/picture.log; exit 1)
 
 .PHONY: lockmon lockmon-final lockmon-gds lockmon-views lockmon-picture
 lockmon-final: $(L)/9_final.odb $(L)/9_final.timing

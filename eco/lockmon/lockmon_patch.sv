@@ -118,8 +118,8 @@ module pcc_lockmon_regs (
   localparam logic [7:0] ADDR_FLAGS = 8'h03;
   localparam logic [7:0] ADDR_LOCK = 8'h15;
 
-  localparam logic [11:0] LOCK_LEVEL_RESET = 12'd400;
-  localparam logic [11:0] UNLOCK_LEVEL_RESET = 12'd600;
+  localparam logic [11:0] LOCK_LEVEL_RESET = 12'd384;
+  localparam logic [11:0] UNLOCK_LEVEL_RESET = 12'd448;
 
   logic take;
   logic write_access;

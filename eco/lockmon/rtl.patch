@@ -71,7 +71,7 @@ diff -ruN a/rtl/bluestem_pcc.sv b/rtl/bluestem_pcc.sv
 diff -ruN a/rtl/pcc_lock_monitor.sv b/rtl/pcc_lock_monitor.sv
 --- a/rtl/pcc_lock_monitor.sv
 +++ b/rtl/pcc_lock_monitor.sv
-@@ -0,0 +1,111 @@
+@@ -0,0 +1,120 @@
 +module pcc_lock_monitor (
 +  input  logic               clk,
 +  input  logic               rst_n,
@@ -99,7 +99,6 @@ diff -ruN a/rtl/pcc_lock_monitor.sv b/rtl/pcc_lock_monitor.sv
 +  logic        update;
 +  logic        average_update;
 +  logic        state_update;
-+  logic [16:0] error_sum;
 +  logic [11:0] metric;
 +  logic        outer;
 +  logic [17:0] error_average;
@@ -124,13 +123,23 @@ diff -ruN a/rtl/pcc_lock_monitor.sv b/rtl/pcc_lock_monitor.sv
 +    end
 +  end
 +
-+  // error magnitude and ring of the decision, registered in every cycle and read after an update. each
-+  // magnitude is the low bits inverted by the sign, plus the sign, so one adder serves both.
-+  assign error_sum = 17'(error_re[14:0] ^ {15{error_re[15]}}) + 17'(error_im[14:0] ^ {15{error_im[15]}})
-+                   + 17'(error_re[15]) + 17'(error_im[15]);
++  // Error magnitude and ring of the decision, registered in every cycle and read after an update. Each
++  // magnitude is formed on 12 bits with a flag for 4096 or more, which saturates the sum in any case,
++  // so that the adder is 13 bits wide and not 17.
++  logic        large_re;
++  logic        large_im;
++  logic [12:0] magnitude_re;
++  logic [12:0] magnitude_im;
++  logic [13:0] magnitude_sum;
++
++  assign large_re = error_re[15] ? error_re[14:12] != 3'b111 : error_re[14:12] != 3'b000;
++  assign large_im = error_im[15] ? error_im[14:12] != 3'b111 : error_im[14:12] != 3'b000;
++  assign magnitude_re = 13'(error_re[11:0] ^ {12{error_re[15]}}) + 13'(error_re[15]);
++  assign magnitude_im = 13'(error_im[11:0] ^ {12{error_im[15]}}) + 13'(error_im[15]);
++  assign magnitude_sum = 14'(magnitude_re) + 14'(magnitude_im);
 +
 +  always_ff @(posedge clk) begin
-+    metric <= error_sum > 17'd4095 ? 12'd4095 : error_sum[11:0];
++    metric <= large_re || large_im || magnitude_sum > 14'd4095 ? 12'd4095 : magnitude_sum[11:0];
 +    outer <= dec_index[3] || dec_index[2];
 +  end
 +
@@ -213,8 +222,8 @@ diff -ruN a/rtl/pcc_regs.sv b/rtl/pcc_regs.sv
    localparam logic [7:0] ADDR_DEC_DROP = 8'h14;
 +  localparam logic [7:0] ADDR_LOCK = 8'h15;
 +
-+  localparam logic [11:0] LOCK_LEVEL_RESET = 12'd400;
-+  localparam logic [11:0] UNLOCK_LEVEL_RESET = 12'd600;
++  localparam logic [11:0] LOCK_LEVEL_RESET = 12'd384;
++  localparam logic [11:0] UNLOCK_LEVEL_RESET = 12'd448;
  
    // request crossing
    logic request_sync;

@@ -376,36 +376,86 @@ foreach {branch gate} {clk_dp root_gate.gate_cell clk_free free_gate.gate_cell} 
     if {$inst eq "NULL"} { error "no clock gate $gate" }
     dict set branch_roots $branch [branch_leaves [[$inst findITerm GCLK] getNet]]
 }
-# A register with no leaf in reach that has room moves next to the nearest leaf driver that has, so that
-# the ECO adds no clock buffer. Only the new register file bits and a few monitor bits need it.
+# A register with no leaf within 150 um that has room takes another. A register-file bit, which is static in
+# a run, moves beside the nearest leaf with room up to 400 um away. Any other register, and a group of
+# them, gets a leaf buffer of its own, cloned beside the nearest leaf buffer whose input has room and
+# driven from that input, so that the branch keeps its depth and the ECO adds no clock level.
+set leaf_reach [expr {150 * $dbu}]
+set move_reach [expr {400 * $dbu}]
 set clock_reach 0
 set relocated 0
 set relocated_far 0
-foreach load $clock_loads {
-    lassign $load iterm branch
-    set inst [$iterm getInst]
-    set place [centre $inst]
+set far [dict create]
+proc nearest_leaf {branch place} {
     set best "NULL"
     set best_distance Inf
-    foreach net [dict get $branch_roots $branch] {
+    foreach net [dict get $::branch_roots $branch] {
         if {[sink_count $net] > 7} continue
         set length [distance $place [centre [[driver_of $net] getInst]]]
         if {$length < $best_distance} { set best $net; set best_distance $length }
     }
-    if {$best eq "NULL"} { error "no leaf of $branch with room for [$inst getName]" }
-    $iterm connect $best
-    if {$best_distance > 100 * $dbu} {
+    return [list $best $best_distance]
+}
+foreach load $clock_loads {
+    lassign $load iterm branch
+    set inst [$iterm getInst]
+    lassign [nearest_leaf $branch [centre $inst]] best best_distance
+    if {$best ne "NULL" && $best_distance <= $leaf_reach} {
+        $iterm connect $best
+        set clock_reach [expr {max($clock_reach, $best_distance)}]
+    } elseif {$best ne "NULL" && $branch eq "clk_free" && $best_distance <= $move_reach} {
+        $iterm connect $best
         lassign [[[driver_of $best] getInst] getLocation] x y
         $inst setLocation $x [expr {$y + 2 * [[$inst getMaster] getHeight]}]
         incr relocated
         set relocated_far [expr {max($relocated_far, $best_distance)}]
     } else {
-        set clock_reach [expr {max($clock_reach, $best_distance)}]
+        dict lappend far $branch $iterm
     }
 }
-puts [format "lockmon: %d registers on existing leaves, %d of them moved beside their leaf (up to %.1f um), the rest within %.1f um" \
-    [llength $clock_loads] $relocated [expr {double($relocated_far) / $dbu}] [expr {double($clock_reach) / $dbu}]]
-if {$relocated} { legalize_new }
+set leaf_clones 0
+dict for {branch pins} $far {
+    while {[llength $pins]} {
+        set seed_place [centre [[lindex $pins 0] getInst]]
+        set group {}
+        set rest {}
+        foreach iterm $pins {
+            if {[llength $group] < 7 && [distance $seed_place [centre [$iterm getInst]]] <= $leaf_reach} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set pins $rest
+        set source "NULL"
+        set source_distance Inf
+        foreach net [dict get $branch_roots $branch] {
+            set leaf_buffer [[driver_of $net] getInst]
+            if {[sink_count [[$leaf_buffer findITerm A] getNet]] > 7} continue
+            set length [distance $seed_place [centre $leaf_buffer]]
+            if {$length < $source_distance} { set source $leaf_buffer; set source_distance $length }
+        }
+        if {$source eq "NULL"} { error "no leaf buffer of $branch with room on its input" }
+        set clone [odb::dbInst_create $block [$source getMaster] "lockmon.clock_leaf_$leaf_clones"]
+        set leaf [odb::dbNet_create $block "lockmon.clock_leaf_$leaf_clones"]
+        $leaf setSigType CLOCK
+        [$clone findITerm A] connect [[$source findITerm A] getNet]
+        [$clone findITerm X] connect $leaf
+        foreach iterm $group { $iterm connect $leaf }
+        lassign [$source getLocation] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        lappend new_cells $clone
+        dict set is_new $clone 1
+        puts [format "lockmon: leaf buffer %d for %d registers of %s, beside %s, %.1f um from them" $leaf_clones \
+            [llength $group] $branch [$source getName] [expr {double($source_distance) / $dbu}]]
+        incr leaf_clones
+    }
+}
+puts [format "lockmon: %d registers clocked, %d on leaves within %.1f um, %d moved beside a leaf (up to %.1f um), %d leaf buffers added" \
+    [llength $clock_loads] [expr {[llength $clock_loads] - $relocated - [tcl::mathop::+ 0 {*}[lmap {branch pins} $far {llength $pins}]]}] \
+    [expr {double($clock_reach) / $dbu}] $relocated [expr {double($relocated_far) / $dbu}] $leaf_clones]
+if {$relocated || $leaf_clones} { legalize_new }
 
 # ties: each tied pin on the nearest tie cell of its value, which then drives four pins at most
 set tie_cells [dict create high {} low {}]

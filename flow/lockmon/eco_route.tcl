@@ -1,7 +1,6 @@
 source flow/lockmon/libraries.tcl
 source flow/constraints.tcl
 source flow/reports.tcl
-set start_dir $::env(START_DIR)
 read_db $build_dir/9_eco_patch.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -23,30 +22,53 @@ set start_file [open $build_dir/9_eco_patch.start r]
 while {[gets $start_file line] >= 0} { dict set start [lindex $line 0] [lrange $line 1 end] }
 close $start_file
 
-# Untouched nets keep release 1.0's extracted parasitics, each corner's file read for its corner. A
-# net that the patch or repair changes is estimated from placement, scaled to the extraction.
+# Repair sees every net estimated from placement. Release 1.0's extraction is not read over the
+# estimate, because read_spef drops the estimate of every net that the file does not hold, and the new
+# nets then read as wireless (a routed -0.849 ns path read +3.168 ns so). The released netlist is held
+# as it is, apart from the nets that the new cells join and the cells on them, so repair acts on the
+# patch and its borders alone.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-proc read_routed_parasitics {} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $::start_dir/9_final.$corner.spef }
+estimate_parasitics -placement
+set joined [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set joined [$net getName] 1 }
+    }
 }
-read_routed_parasitics
+set held_cells 0
+set held_nets 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} continue
+    set beside 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $joined [$net getName]]} { set beside 1; break }
+    }
+    if {!$beside} { $inst setDoNotTouch 1; incr held_cells }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $joined [$net getName]]} { $net setDoNotTouch 1; incr held_nets }
+}
+puts "lockmon: $held_cells released cells and $held_nets of their nets held for repair"
 report_corner_slack "lockmon, patched" $build_dir/9_eco.patched.timing
 report_clock_paths clk_core 10 $build_dir/9_eco.patched.paths
 
 # electrical repair for the new nets (the zero's fanout of 208 first), then setup by sizing and
 # buffering, and hold with scan_en free so that the new scan links get it too
 repair_design -max_wire_length $repair_max_wire_length -cap_margin $repair_cap_margin
-read_routed_parasitics
-repair_timing -setup -setup_margin 0.05 -max_iterations $setup_repair_iterations -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -setup_margin 0.1 -max_iterations $setup_repair_iterations -skip_gate_cloning -skip_pin_swap
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_design -max_wire_length $repair_max_wire_length -cap_margin $repair_cap_margin
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 # legalized with the released cells held, apart from those that repair resized
 set held {}
@@ -62,7 +84,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
-read_routed_parasitics
+estimate_parasitics -placement
 report_corner_slack "lockmon, repaired" $build_dir/9_eco.placed.timing
 
 # Only the nets of new, resized or moved cells, and nets whose joins changed, lose their wires. Every
