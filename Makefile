@@ -1,6 +1,7 @@
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/bluestem_pcc
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+LOCKMON_CI_CHECKS ?= lock,design,bench,mutants,coverage
 export DESIGN_JSON BUILD_DIR
 
 OPENROAD = openroad -no_splash -threads 8 -exit
@@ -164,9 +165,13 @@ picture: $(B)/9_final.png
 early: $(B)/6_dpl.odb
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-early
 
-# sign-off checks, the flow to placement and the floorplan tests, stopping at the first failure
+# Sign-off checks, the flow to placement and the floorplan tests, stopping at the first failure. Release
+# 1.0's RTL and bench are frozen, so its mutants and coverage stand as signed off and only the lock,
+# design and bench run for it; the lock monitor's patched RTL and bench get all five.
 ci:
 	signoff run signoff/bluestem_pcc.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
+	$(MAKE) lockmon-src
+	signoff run signoff/bluestem_pcc_lockmon.toml --only $(LOCKMON_CI_CHECKS) --out build/signoff-ci-lockmon
 	$(MAKE) place
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-ci-early
 	$(MAKE) check-floorplan

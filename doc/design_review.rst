@@ -6,9 +6,10 @@ worked concrete cases through it. Each row gives the failing case, its
 severity, the fix that the specification now carries or the reason for none,
 and the test or run that covers it. Rows R1 to R11 come from the review of the
 first plan, rows C1 to C6 from a second reading of the plan, rows N1 to N8
-from the review of the changed plan, and rows F1 to F7 from the review of the
+from the review of the changed plan, rows F1 to F7 from the review of the
 plan as fixed at the RTL freeze (planned size, scan chain count, fixed
-outline, far-end operating condition).
+outline, far-end operating condition), and rows E1 to E5 from the review of
+the release 1.1 lock monitor, an ECO on release 1.0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +318,71 @@ outline, far-end operating condition).
        and output 40% of the period of its chain's clock.
      - The early sign-off check in CI (unconstrained endpoints), and the
        timing check in both modes.
+   * - E1
+     - The error average alone cannot tell a lost far end from a locked
+       run. At 15 dB a locked run averages about 153 and noise alone, decided
+       on the inner points, about 297, so an unlock level of twice a lock
+       level of 154 is never crossed; at 11 dB both read about 243. A level
+       of 2,048 or more can never unlock.
+     - high
+     - Separate lock and unlock levels (``LOCK``, 12 bits each) and a second
+       average, the share of outer-ring decisions, with a lock band of 40 to
+       56 and an unlock band of 28 to 60 (in 64ths). Levels derived at 9 dB,
+       where the error average cannot tell loss at all and the ring average
+       decides (specification, Operating Es/N0 and the lock levels). The
+       unlock bound was first 32, and the hold run below unlocked on a ring
+       average of 31.
+     - Bench runs ``drift,lock_hold`` (locks within 512 decisions, holds
+       20,000, unlocks within 64 after the carrier goes) and
+       ``refwin,lock_walk`` (unlocks within 384 of the far end walking out,
+       locks again within 512 of its return, own-carrier residual with
+       ``LOCK_EN`` set within 0.5 dB of a zero channel estimate).
+   * - E2
+     - Replacing the fan-in cones of changed registers rebuilds the
+       remodulator's rotation (about 6,800 cells) and the whole read
+       multiplexer, re-mapped into scattered free sites.
+     - high
+     - The ECO changes the netlist where the function changes: a gate at the
+       data pin of each of the 208 rotated-estimate registers, an OR term in
+       front of 24 read-data registers, and the monitor and register fields
+       as new logic from their own synthesis. The resynthesized patched RTL is
+       the equivalence reference.
+     - The ECO stage's report (cells added, resized, moved, nets rerouted)
+       against the configuration's goals; equivalence and timing at sign-off
+       on the ECO database.
+   * - E3
+     - The frozen synthesis script turns the monitor's decision-cycle load
+       enable into a new fine clock gate; hanging its cone on an ordinary
+       leaf loads it every gated cycle, and keeping the gate adds a size-1
+       gate's delay on a leaf with little skew margin.
+     - medium
+     - The ECO's own synthesis makes no clock gates, so each register with
+       an enable keeps its value through a multiplexer, on an existing leaf
+       of its branch or on a leaf buffer cloned at the same level. The stage
+       stops if the database holds a clock gate that release 1.0 does not.
+     - ``check-clock-gates`` (and its failing case) on the ECO netlist; the
+       RTL assertion that the averages change only in the cycle after an
+       update, active in every bench run; ``check-clock-skew`` on the ECO
+       database.
+   * - E4
+     - The flip-flop budget used an older count, and stitching one average's
+       18 bits into the nearest chain makes it 612 long.
+     - medium
+     - 74 new clk_core flip-flops against a budget of 82, shared over all 14
+       core chains by the ECO stage's stitching table, each chain's share
+       after its member nearest the share's centre: 599 or 600 each.
+     - The floorplan check's chain lengths on the ECO database and the scan
+       shift simulation through all 18 chains of the ECO netlist.
+   * - E5
+     - A run start forces the monitor unlocked, which would count as a loss,
+       so RESTART, idle, a lane overflow or a lane or transmit reset raise
+       ``LOCK_LOST``, and ``FAR_LOCK`` reads 1 between runs.
+     - low
+     - ``LOCK_LOST`` is set only by an update that crosses the unlock
+       condition while a run is active; ``FAR_LOCK`` reads 0 whenever
+       ``RUNNING`` is 0.
+     - Bench runs ``idle,lock_events`` (RESTART, ENABLE cleared and set, a
+       lane overflow, each of ``rst_lane_i_n``, ``rst_lane_q_n`` and
+       ``rst_tx_n`` after a lock) and ``resets_lane,lock_resets`` (each reset
+       alone in mid-lock, an access in the first cycle after it ends).
+

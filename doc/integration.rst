@@ -248,6 +248,41 @@ Clearing ``CTRL.ENABLE`` puts the block into idle. The datapath's clock stops
 after the run drains, while the lanes, the ring and the decision buffer keep
 their clocks.
 
+Far-end lock monitor
+--------------------
+
+Release 1.1 adds a lock monitor that stops the remodulated subtraction while
+the far-end decisions are unreliable. Its pins, clocks, resets and timing
+budgets are those of release 1.0, and with ``CTRL.LOCK_EN`` clear the block
+behaves as release 1.0 does. The registers are set out in the interface
+description:
+
+========================= ======= ===================================================
+field                     address use
+========================= ======= ===================================================
+``CTRL.LOCK_EN`` (bit 5)  0x01    set to let the monitor stop the subtraction
+``STATUS.FAR_LOCK`` (4)   0x02    the monitor is locked; reads 0 while no run is active
+``FLAGS.LOCK_LOST`` (7)   0x03    set when a run loses lock; write 1 to clear
+``LOCK.LOCK_LEVEL``       0x15    bits 11:0, error level below which lock is taken
+``LOCK.UNLOCK_LEVEL``     0x15    bits 27:16, error level above which lock is lost
+========================= ======= ===================================================
+
+Firmware sets ``CTRL.LOCK_EN`` with the other ``CTRL`` bits when it enables
+the canceller. The level defaults (``LOCK`` reads 0x01C0_0180 after
+``rst_core_n``) are derived at the lowest operating Es/N0 and need no
+change. ``LOCK`` is written only while ``STATUS.RUNNING`` is 0, as the other
+configuration registers are. A run starts unlocked and normally locks within
+about 300 decisions. While it is unlocked the replica adapts on the plain
+residual, more slowly but without the far end's decisions.
+
+``FLAGS.LOCK_LOST`` is the firmware's sign that the far end left the
+supported condition during a run (the far-end carrier lost, or its symbol
+phase walked out of the equalizer's span). The equalizer and the carrier loop
+keep adapting, so a far end that returns is locked again. A lock that does
+not return within the time firmware allows is cleared by ``CTRL.RESTART``,
+which starts a new run from the equalizer's centre tap. A run's start, its
+stop, ``RESTART``, idle and a reset never set the flag.
+
 Views
 -----
 

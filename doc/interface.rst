@@ -117,6 +117,29 @@ way, and fixed phases 0.25 to 0.75 lane sample away from the centre, were run
 once outside the bench and also failed in one half of the symbol. A wander
 across the equalizer's span of 8 half-symbol taps is therefore not supported.
 
+From release 1.1 the far end is supported from an Es/N0 of 9 dB at the
+slicer (16APSK at code rate 2/3) upwards. While ``CTRL.LOCK_EN`` is set and
+the lock monitor is unlocked, the remodulated subtraction stops, so a far end
+that walks out of the equalizer's span is cancelled as with a zero channel
+estimate. The monitor is specified in the bluestem-pcc specification, section
+Lock monitor. In the bench run ``test=refwin,lock_walk,seed=11`` (case
+``walk9``) the own-carrier residual over the held delay, against the echo
+power, reads as follows:
+
+====================================== ===============
+run on the same inputs                 own-carrier
+                                       residual
+====================================== ===============
+``LOCK_EN`` set                        -9.80 dB
+``LOCK_EN`` clear                      -8.66 dB
+zero channel estimate                  -9.70 dB
+====================================== ===============
+
+The bench requires the run with ``LOCK_EN`` set to lie within 0.5 dB of the
+zero-estimate run and below the run with ``LOCK_EN`` clear. The three figures
+come from the reference model on the inputs of one run whose decisions and
+capture matched the RTL.
+
 Decision interface
 ------------------
 
@@ -175,14 +198,16 @@ address name            access reset      fields
 ======= =============== ====== ========== ================================================
 0x00    ``ID``          RO     0x50434331 block identifier
 0x01    ``CTRL``        RW     0          0 ``ENABLE``, 1 ``ADAPT_EN``, 2 ``EQ_ADAPT_EN``,
-                                          3 ``LOOP_EN``, 4 ``TRIM_EN``; 8 ``RESTART``
+                                          3 ``LOOP_EN``, 4 ``TRIM_EN``, 5 ``LOCK_EN``;
+                                          8 ``RESTART``
                                           (write 1 to restart deskew and the run, reads
                                           0)
 0x02    ``STATUS``      RO     0          0 ``ALIGNED``, 1 ``REF_FILLED``, 2 ``RUNNING``,
-                                          3 ``GATE_OPEN``
+                                          3 ``GATE_OPEN``, 4 ``FAR_LOCK``
 0x03    ``FLAGS``       RW1C   0          0 ``SKEW_ERR``, 1 ``ALIGN_LOST``,
                                           2 ``LANE_I_OVF``, 3 ``LANE_Q_OVF``,
-                                          4 ``REF_ERR``, 5 ``DEC_OVF``, 6 ``RANGE_ERR``
+                                          4 ``REF_ERR``, 5 ``DEC_OVF``, 6 ``RANGE_ERR``,
+                                          7 ``LOCK_LOST``
 0x04    ``REF_DELAY``   RW     64         13:0 programmed delay in symbols
 0x05    ``REF_START``   RO     0          13:0 ``R0`` of the current or last run
 0x06    ``START_INDEX`` RO     0          15:0 pairs since the last marker at ``x[0]``;
@@ -207,7 +232,19 @@ address name            access reset      fields
                                           2^32
 0x14    ``DEC_DROP``    RO     0          15:0 decisions dropped since ``rst_core_n``,
                                           held at 65535
+0x15    ``LOCK``        RW     0x01C00180 11:0 ``LOCK_LEVEL`` (384), 27:16
+                                          ``UNLOCK_LEVEL`` (448)
 ======= =============== ====== ========== ================================================
+
+The fields ``LOCK_EN``, ``FAR_LOCK``, ``LOCK_LOST`` and the register ``LOCK``
+apply from release 1.1, and with ``LOCK_EN`` clear the block behaves as
+release 1.0. ``FAR_LOCK`` reads 1 while the lock monitor is locked and
+``RUNNING`` is set, and 0 whenever ``RUNNING`` is 0. ``LOCK_LOST`` is set when
+the monitor loses its lock during a run. A run start, a stop, ``RESTART``,
+clearing or setting ``ENABLE``, a lane overflow and a lane, transmit or ring
+reset alone never set it. ``rst_core_n`` returns ``LOCK``, ``LOCK_EN`` and
+``LOCK_LOST`` to their reset values, and ``rst_ring_n`` alone keeps them.
+``LOCK`` is configuration and is written while ``RUNNING`` is low.
 
 
 Requests that meet on one register or resource
@@ -234,6 +271,12 @@ reference read near the write pointer    the reader keeps at least 16 symbols fr
                                          the run stops and the next run reloads
                                          the reader at the programmed delay
 ``dec_ready`` low with the buffer full   the newest decision is dropped, see above
+ring write to ``LOCK_EN`` during a       the first decision affected is the one
+run                                      whose slot's cycle 1 follows the write's
+                                         arrival in clk_core, so it can be either
+                                         of two neighbouring decisions
+``LOCK_LOST`` set in the cycle of a      the flag stays set, since setting wins
+ring clear
 ``rst_ring_n`` during an access          an access that the core has taken
                                          completes in the registers; no response
                                          is sent; an access not yet taken is lost

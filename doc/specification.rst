@@ -447,6 +447,106 @@ parts) that firmware derives from the residual capture. Taps 0 and 1 act on the
 current decision and taps 2 and 3 on the previous one, for sample 0 and sample
 1 in turn. The cleaned residual ``eps`` exists only inside the recursion.
 
+Lock monitor
+------------
+
+From release 1.1 a lock monitor judges the decisions and stops the
+remodulated subtraction while they are unreliable. With ``CTRL.LOCK_EN``
+clear the block is release 1.0 exactly. The monitor itself runs whatever
+``LOCK_EN`` holds.
+
+For each decision ``d(n)`` whose equalizer error is formed within the run,
+which is every decision but the last before a stop, the monitor takes one
+update from the rotated slicer error ``err_r(n) = (er, ei)`` of the Equalizer
+section:
+
+.. code-block:: text
+
+   m(n)  = min(|er| + |ei|, 4095)                 |-32768| is 32768
+   o(n)  = 1 for an outer-ring index (4 to 15), else 0
+   AE(n) = AE(n - 1) + m(n) - (AE(n - 1) >> 6)     18 bits unsigned
+   AR(n) = AR(n - 1) + 64 o(n) - (AR(n - 1) >> 6)  13 bits unsigned
+
+The error average is ``AE >> 6`` (0 to 4,095) and the ring average
+``AR >> 6`` (0 to 64, where 48 is a ring share of 12/16). Both are first-order
+averages with a time constant of 64 decisions. At every run start
+``AE = 262080``, ``AR = 0`` and the monitor is unlocked.
+
+After each update the state is evaluated on the new averages:
+
+- unlocked to locked when ``(AE >> 6) < LOCK_LEVEL`` and
+  ``40 <= (AR >> 6) <= 56``;
+- locked to unlocked when ``(AE >> 6) > UNLOCK_LEVEL``, ``(AR >> 6) < 28`` or
+  ``(AR >> 6) > 60``;
+- otherwise the state is kept.
+
+The update for ``d(n)`` is made in cycle 2 of slot ``n + 7``, the cycle in
+which the equalizer writes its taps for ``d(n)``. The averages change one
+cycle later and the state one cycle after the averages.
+
+Let ``S(k)`` be the state after the update of ``d(k)``, with ``S(-1)`` and
+``S(-2)`` unlocked. The remodulation term of ``d(n)`` is zero,
+``f_0(n) = f_1(n) = 0``, when ``LOCK_EN`` is set and ``S(n - 2)`` is unlocked.
+The zero is applied to the rotated channel estimates ``cr_0`` to ``cr_3`` as
+they load in cycles 2 and 3 of the slot that loads ``d(n)``, from an enable
+sampled in cycle 1 of that slot, so the 7-cycle decision-to-tap path is
+unchanged. While the remodulation is zero the replica adapts on the residual
+by plain LMS, as with a zero channel estimate. The equalizer and the carrier
+loop keep adapting, so a far end that returns is locked again.
+
+``STATUS.FAR_LOCK`` reads the state while ``STATUS.RUNNING`` is set and 0
+otherwise. ``FLAGS.LOCK_LOST`` is set by an update that takes the state from
+locked to unlocked while a run is active. A run start, a stop, ``RESTART``,
+idle entry and exit, a lane overflow and each reset alone reset the state
+without an update and never set it. ``rst_core_n`` clears the averages, the
+state, ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST``. ``rst_ring_n`` alone leaves
+``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` as they are. A lane or transmit reset
+alone stops the run, and the next run starts unlocked. The averages, the state
+and the sampled enable sit on the gated branch of clk_core, so they hold while
+idle and restart at the next run. ``LOCK_EN``, ``LOCK`` and ``LOCK_LOST`` sit
+with the other registers on the ungated branch.
+
+Operating Es/N0 and the lock levels
+-----------------------------------
+
+From release 1.1 the far end is supported from an Es/N0 of 9 dB (16APSK at
+code rate 2/3) upwards. Es/N0 is taken as the slicer sees it: the equalizer
+starts from its centre tap, which takes one lane sample of each symbol, so Es
+is the far end's symbol energy on that sample and N0 the noise on one lane
+sample. The monitor's levels are derived at 9 dB from the reference model on
+the cases ``lock9``, ``quiet9`` and ``walk9`` (base echo and far-end channels,
+gains at reset). In ``walk9`` the far end's delay moves out to 4.5 lane
+samples, past the equalizer's span, and back. With ``x[0]`` in the first half
+of a far-end symbol this puts the centre tap on the edge of the pulse.
+
+================================= ========== ================ ===============
+run at 9 dB                       decisions  error average    ring average
+                                             min, mean, max   min, mean, max
+================================= ========== ================ ===============
+locked (10 runs, from decision    150,000    208, 246, 286    35, 44.8, 53
+1,000)
+far end walked out (7 runs, the   8,064      219, 252, 278    19, 26.4, 36
+held delay)
+no far-end carrier (4 runs)       30,000     201, 231, 262    0, 0.7, 4
+walk with ``x[0]`` in the second  14,000     max 352          min 34
+half (stays locked)
+================================= ========== ================ ===============
+
+The error average does not tell a lost far end from a locked one at 9 dB,
+since both lost cases read lower than a locked run. Loss is found by the ring
+average. ``LOCK_LEVEL`` resets to 384, 98 above the highest error average of a
+settled locked run, so the ring band alone decides the lock of a settled far
+end while acquisition waits for the error average to fall from 4,095.
+``UNLOCK_LEVEL`` resets to 448, 162 above the locked maximum and 96 above the
+second-half walk, which must stay locked.
+
+The ring band is fixed. Its unlock bound is 28, below the lowest ring average
+of a locked run (31, met by the bench run ``test=drift,lock_hold,seed=3``
+after 20,120 decisions, and 35 in the model runs above) and above the mean of
+a walked-out far end (26.4), which therefore falls below it within a few tens
+of decisions. A first bound of 32 unlocked that locked run. The margin is 3 at
+9 dB and grows with Es/N0, since noise moves decisions across the rings.
+
 Decision output
 ---------------
 

@@ -125,7 +125,7 @@ x0 = die.right + 80.0
 entries = [(label, colour) for label, colour, prefixes in units]
 entries += [("other logic", "#c8c8c8"), ("SRAM macros", "#6e6e6e"), ("clock root", "#000000")]
 if start_names is not None:
-    entries.append(("cells added by the ECO", "#ff00ff"))
+    entries.append(("ECO cells", "#ff00ff"))
 for row, (label, colour) in enumerate(entries):
     y = die.top - 40.0 - row * 110.0
     swatches.append((pya.Region(pya.Box(round(x0 / dbu), round((y - 60.0) / dbu),

@@ -57,11 +57,11 @@ $(L)/9_eco.odb: $(L)/9_eco.inputs
 .PHONY: lockmon-eco
 lockmon-eco: $(L)/9_eco.odb
 
-# final database, DEF and netlist, with release 1.0's scripts
-$(L)/9_final.inputs: flow/final.tcl $(CONFIG) $(L)/9_eco.odb FORCE
+# final database, DEF and netlist
+$(L)/9_final.inputs: flow/lockmon/final.tcl $(CONFIG) $(L)/9_eco.odb FORCE
 	$(stamp)
 $(L)/9_final.odb: $(L)/9_final.inputs
-	BUILD_DIR=$(L) $(OPENROAD) flow/final.tcl > $(L)/9_final.log 2>&1 || (tail -20 $(L)/9_final.log; exit 1)
+	BUILD_DIR=$(L) $(OPENROAD) flow/lockmon/final.tcl > $(L)/9_final.log 2>&1 || (tail -20 $(L)/9_final.log; exit 1)
 
 # parasitics, one file a corner
 $(L)/9_final.slow.spef $(L)/9_final.fast.spef &: flow/extract.tcl $(CONFIG) $(L)/9_final.odb
@@ -110,3 +110,14 @@ lockmon-views: $(LV)/bluestem_pcc.gds $(LV)/bluestem_pcc.lef $(LV)/bluestem_pcc.
 	$(LV)/bluestem_pcc_shift.sdc
 lockmon-picture: $(L)/9_final.png
 lockmon: lockmon-gds lockmon-views
+
+# the ECO adds no clock gate, and removes none
+.PHONY: check-clock-gates check-clock-gates-bad
+check-clock-gates: $(L)/9_final.odb
+	python3 tests/clock_gates/clock_gates.py $(LOCKMON_START)/9_final.v $(L)/9_final.v
+
+check-clock-gates-bad:
+	@if python3 tests/clock_gates/clock_gates.py $(LOCKMON_START)/9_final.v tests/cases/clock_gates_added.v \
+		> $(L)/check-clock-gates-bad.log 2>&1; then echo "clock-gate check passed an added gate"; exit 1; fi
+	@grep -q "clock gates: added lock_monitor_gate" $(L)/check-clock-gates-bad.log
+	@echo "clock-gate check rejects the added gate"

@@ -12,8 +12,11 @@ LOCKMON_SETTINGS = B=$(L) DESIGN_JSON=$(LOCKMON_JSON) MEASURE_DIR=$(LOCKMON_MEAS
 	FLOORPLAN_SCAN_DATABASE=$(LOCKMON_BASE)/3_scan.odb FLOORPLAN_DATABASE=$(L)/9_final.odb
 
 lockmon-checks: lockmon-src
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-clock-gates check-clock-gates-bad || status=1; \
 	$(MAKE) --no-print-directory -k $(LOCKMON_SETTINGS) check-floorplan-eco check-floorplan-bad \
-		$(OWN_CHECKS) $(OWN_CHECKS_BAD)
+		$(OWN_CHECKS) $(OWN_CHECKS_BAD) || status=1; \
+	exit $$status
 
 # The floorplan check on a database that has no stages of its own. The starting utilization comes from
 # release 1.0's scan database, because the ECO keeps its floorplan; everything else comes from the

@@ -96,16 +96,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=nominal,wander +seed=2",
-      "+test=drift +seed=3",
-      "+test=idle +seed=4",
-      "+test=resets_lane +seed=5",
+      "+test=drift,lock_hold +seed=3",
+      "+test=idle,lock_events +seed=4",
+      "+test=resets_lane,lock_resets +seed=5",
       "+test=resets_tx +seed=6",
       "+test=resets_core +seed=7",
       "+test=resets_ring,resets_all +seed=8",
       "+test=deskew,deskew_phase +seed=10",
-      "+test=refwin +seed=11",
+      "+test=refwin,lock_walk +seed=11",
       "+test=ring_capture,saturation +seed=12",
-      "+test=start_index +seed=13"
+      "+test=start_index,lock_toggle +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,7 +92,7 @@ diff -ruN a/rtl/pcc_lock_monitor.sv b/rtl/pcc_lock_monitor.sv
 +  localparam logic [17:0] ERROR_START = 18'd262080;
 +  localparam logic [6:0]  RING_LOCK_LOW = 7'd40;
 +  localparam logic [6:0]  RING_LOCK_HIGH = 7'd56;
-+  localparam logic [6:0]  RING_UNLOCK_LOW = 7'd32;
++  localparam logic [6:0]  RING_UNLOCK_LOW = 7'd28;
 +  localparam logic [6:0]  RING_UNLOCK_HIGH = 7'd60;
 +
 +  logic        clear;

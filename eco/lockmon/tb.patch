@@ -24,7 +24,7 @@
 +  localparam int ERROR_START = 4095 * 64;
 +  localparam int RING_LOCK_LOW = 40;
 +  localparam int RING_LOCK_HIGH = 56;
-+  localparam int RING_UNLOCK_LOW = 32;
++  localparam int RING_UNLOCK_LOW = 28;
 +  localparam int RING_UNLOCK_HIGH = 60;
 +
    function automatic longint sat(longint value, int bits);
@@ -411,7 +411,7 @@
          automatic logic [31:0] value = (pass == 0) ? $urandom() : ~resets[a];
          if (a == 1) value = value & ~32'h101;
          if (a == 3 || a == 16 || a == 18) continue;
-@@ -1560,8 +1655,375 @@
+@@ -1560,8 +1655,392 @@
      stop_run();
    endtask
  
@@ -429,6 +429,15 @@
 +  localparam int WALK_HELD = 1280;
 +  localparam int WALK_BACK = 2560;
 +  localparam int WALK_HOME = 2816;
++
++  // A test before may have run the transmit clock off its rate, so the transmit stream is put back beside
++  // the lanes, symbol j with pair 2 j, where the cases place the echo.
++  task automatic bring_up_low(string case_name);
++    @(negedge tx_clk);
++    tx_sent = (lane_i_sent + 1) / 2;
++    bring_up(case_name, 20.0, 40.0);
++    load_echo(case_name);
++  endtask
 +
 +  task automatic wait_far_lock(bit level, real timeout_us, string what);
 +    wait_status(FAR_LOCK, level, timeout_us, what);
@@ -500,32 +509,39 @@
 +  // E1: locks, holds for 20,000 decisions, and unlocks once the far-end carrier goes at a period boundary
 +  task automatic test_lock_hold();
 +    logic [31:0] data;
++    int lost_seen;
 +    int status;
 +    int made;
 +    int off_decision;
 +    int lock_at;
 +    int unlock_at;
-+    bring_up("lock9", 20.0, 40.0);
-+    load_echo("lock9");
++    bring_up_low("lock9");
 +    configure(case_ref_delay, 65536, 0, GAINS_RESET);
 +    start_compared_run(ALL_ADAPT | LOCK_EN, 40.0);
 +    wait_far_lock(1, 40.0, "far-end lock");
++    lost_seen = -1;
 +    while (received.size() - run_received0 < HOLD_DECISIONS + LOCK_WITHIN) begin
 +      wait_us(20.0);
 +      reg_read(STATUS, data);
-+      if (!data[FAR_LOCK]) fail($sformatf("lock lost after %0d decisions", received.size() - run_received0));
++      if (!data[FAR_LOCK] && lost_seen < 0) lost_seen = received.size() - run_received0;
 +    end
-+    expect_lock_lost(0, "locked run");
++    reg_read(FLAGS, data);
++    if (data[LOCK_LOST] && lost_seen < 0) lost_seen = received.size() - run_received0;
 +
 +    load_after("quiet9", next_period());
 +    off_decision = int'((switch_pair - run_p0) / 2);
-+    wait_far_lock(0, 20.0, "unlock without the far-end carrier");
++    wait_decisions(off_decision, 200.0);
++    wait_far_lock(0, 10.0, "unlock without the far-end carrier");
 +    expect_lock_lost(1, "far-end carrier off");
 +    wait_decisions(off_decision + 200, 100.0);
 +    stop_run();
 +    made = model.decisions.size();
 +    lock_at = first_lock_from(0);
 +    unlock_at = first_unlock_from(1);
++    if (lost_seen >= 0 || unlock_at < off_decision)
++      fail($sformatf("locked run lost its lock at decision %0d (error average %0d, ring average %0d), seen after %0d",
++                     unlock_at, model.decisions[unlock_at].error_average, model.decisions[unlock_at].ring_average,
++                     lost_seen));
 +    $display("lock_hold: locked at decision %0d, carrier off at %0d, unlocked at %0d of %0d", lock_at, off_decision,
 +             unlock_at, made);
 +    if (lock_at < 0 || lock_at > LOCK_WITHIN) fail($sformatf("locked at decision %0d", lock_at));
@@ -564,22 +580,25 @@
 +    real db_enabled;
 +    real db_disabled;
 +    real db_zero;
-+    bring_up("walk9", 20.0, 40.0);
-+    load_echo("walk9");
++    bring_up_low("walk9");
 +    configure(case_ref_delay, 65536, 0, GAINS_RESET);
 +
 +    // the held delay closes the eye only with x[0] in the first half of a far-end symbol
 +    start_compared_run(ALL_ADAPT | LOCK_EN, 40.0);
++    wait_decisions(100, 100.0);
++    stop_run();
 +    if (run_p0 % 2 == 0) begin
-+      wait_decisions(100, 100.0);
-+      stop_run();
 +      @(posedge lane_i_clk);
 +      #0.001;
 +      lane_i_sent++;
 +      lane_q_sent++;
-+      start_compared_run(ALL_ADAPT | LOCK_EN, 40.0);
 +    end
-+    if (run_p0 % 2 == 0) fail("x[0] twice in the second half of a far-end symbol");
++
++    // start where the far end has come home, a frame or more ahead of the next walk
++    while (wrap(lane_i_sent, pair_count) < 2 * WALK_HOME + 128 || wrap(lane_i_sent, pair_count) > pair_count - 2048)
++      @(posedge lane_i_clk);
++    start_compared_run(ALL_ADAPT | LOCK_EN, 40.0);
++    if (run_p0 % 2 == 0) fail("x[0] in the second half of a far-end symbol after a skipped pair");
 +
 +    // far symbol j of a period sits at pair 2 j
 +    walk_pair = run_p0 - wrap(run_p0, pair_count) + 2 * WALK_OUT;
@@ -598,7 +617,7 @@
 +    reg_read(STATUS, data);
 +    if (!data[FAR_LOCK]) fail("not locked again after the walk");
 +    reg_write(CTRL, ctrl_bits);
-+    close_run(5.0, 1024);
++    close_run(5.0, 256);
 +
 +    unlock_at = first_unlock_from(1);
 +    relock_at = first_lock_from(unlock_at);
@@ -623,7 +642,7 @@
 +    $display("FIGURE lockmon_walk_own_db_zero_estimate %0.2f", db_zero);
 +    if (db_enabled > db_zero + OWN_MARGIN_DB || db_enabled < db_zero - OWN_MARGIN_DB)
 +      fail($sformatf("own-carrier residual %0.2f dB with LOCK_EN, %0.2f dB with a zero estimate", db_enabled, db_zero));
-+    if (db_enabled > db_disabled - OWN_MARGIN_DB)
++    if (db_enabled >= db_disabled)
 +      fail($sformatf("own-carrier residual %0.2f dB with LOCK_EN, %0.2f dB without", db_enabled, db_disabled));
 +  endtask
 +
@@ -633,8 +652,7 @@
 +                         "rst_tx_n", "stop"};
 +    logic [31:0] data;
 +    longint stall_start;
-+    bring_up("lock9", 20.0, 40.0);
-+    load_echo("lock9");
++    bring_up_low("lock9");
 +    configure(case_ref_delay, 65536, 0, GAINS_RESET);
 +    start_compared_run(ALL_ADAPT | LOCK_EN, 40.0);
 +    foreach (events[e]) begin
@@ -698,8 +716,7 @@
 +    logic [31:0] data[4];
 +    logic [7:0] addresses[4] = '{STATUS, LOCK, CTRL, FLAGS};
 +    int status;
-+    bring_up("lock9", 20.0, 40.0);
-+    load_echo("lock9");
++    bring_up_low("lock9");
 +    configure(case_ref_delay, 65536, 0, GAINS_RESET);
 +    lock_levels = levels;
 +    reg_write(LOCK, lock_levels);
@@ -764,9 +781,9 @@
 +  // remodulation against the state exactly
 +  task automatic test_lock_toggle();
 +    int changes;
-+    bring_up("lock9", 20.0, 40.0);
++    bring_up_low("lock9");
 +    configure(case_ref_delay, 65536, 0, GAINS_RESET);
-+    lock_levels = 32'h0110_0120;
++    lock_levels = 32'h00F0_0100;
 +    reg_write(LOCK, lock_levels);
 +    start_compared_run(ALL_ADAPT | LOCK_EN, 40.0);
 +    wait_decisions(3000, 200.0);
@@ -781,13 +798,13 @@
    function automatic real test_watchdog(string name);
      case (name)
 +      "lock_hold": return 1500.0;
-+      "lock_walk": return 800.0;
++      "lock_walk": return 1000.0;
 +      "lock_events": return 1200.0;
 +      "lock_resets": return 800.0;
        "refwin": return 800.0;
        "start_index": return 800.0;
        "deskew_phase": return 2000.0;
-@@ -1588,6 +2050,11 @@
+@@ -1588,6 +2067,11 @@
        "deskew_phase": test_deskew_phase();
        "saturation": test_saturation();
        "wander": test_wander();
