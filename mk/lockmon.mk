@@ -15,8 +15,12 @@ $(L)/src/done: $(L)/src.inputs
 .PHONY: lockmon-src
 lockmon-src: $(L)/src/done
 
+# the patched copies, which the later stamps read by content
+LOCKMON_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOCKMON_JSON)"))["files"]))')
+$(LOCKMON_RTL): $(L)/src/done ;
+
 # the patched rtl synthesized by the frozen script, the reference that the ECO database must equal
-$(L)/1_synth.inputs: flow/synth.tcl flow/config.tcl $(LOCKMON_JSON) $(L)/src/done FORCE
+$(L)/1_synth.inputs: flow/synth.tcl flow/config.tcl $(LOCKMON_JSON) $(LOCKMON_RTL) FORCE
 	$(stamp)
 $(L)/1_synth.v: $(L)/1_synth.inputs
 	BUILD_DIR=$(L) DESIGN_JSON=$(LOCKMON_JSON) $(YOSYS) -c flow/synth.tcl > $(L)/1_synth.log 2>&1 \
@@ -26,7 +30,8 @@ $(L)/1_synth.v: $(L)/1_synth.inputs
 lockmon-synth: $(L)/1_synth.v
 
 # the ECO's own synthesis of the new logic, and its cells as a list for the ECO stage
-$(L)/patch_cells.inputs: flow/lockmon/synth_patch.tcl flow/config.tcl eco/lockmon/lockmon_patch.sv $(L)/src/done FORCE
+$(L)/patch_cells.inputs: flow/lockmon/synth_patch.tcl flow/config.tcl eco/lockmon/lockmon_patch.sv \
+		$(L)/src/rtl/pcc_lock_monitor.sv FORCE
 	$(stamp)
 $(L)/patch_cells.v: $(L)/patch_cells.inputs
 	BUILD_DIR=$(L) MONITOR_RTL=$(L)/src/rtl/pcc_lock_monitor.sv $(YOSYS) -c flow/lockmon/synth_patch.tcl \

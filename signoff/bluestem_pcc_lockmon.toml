@@ -76,7 +76,7 @@ reason = "The detector is (im z' re b - re z' im b) >>> 8 with 16-bit parts of z
 [frozen]
 start = "build/$start/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["lock_monitor.*", "regs.cfg_lock_en*", "regs.cfg_lock_level*", "regs.cfg_unlock_level*", "regs.flags[7]*", "remod.suppress*", "lockmon.clock_leaf_*"]
+except = ["lock_monitor.*", "regs.cfg_lock_en*", "regs.cfg_lock_level*", "regs.cfg_unlock_level*", "regs.flags$*", "lockmon.suppress*", "lockmon.clock_leaf_*"]
 reason = "the monitor's, the remodulator's and the register file's new flip-flops are new sinks of the core clock tree, on existing leaves or on leaf buffers cloned at the same level where no leaf within reach had room"
 
 # what the ECO may change
