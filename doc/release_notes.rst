@@ -1,6 +1,68 @@
 Release notes
 =============
 
+1.1
+---
+
+Release 1.1 adds the far-end lock monitor (specification, Lock monitor, and
+the interface's register ``LOCK`` and fields ``CTRL.LOCK_EN``,
+``STATUS.FAR_LOCK`` and ``FLAGS.LOCK_LOST``). With ``LOCK_EN`` clear, which
+is its reset value, the block behaves as release 1.0. Pins, pin places, the
+outline, the clocks, the resets, the port budgets and the scan ports are
+unchanged, so release 1.0's integration holds. It was built by ``make
+lockmon`` as a functional ECO on release 1.0's final database (run
+lockmon-4, runs/lockmon-eco.rst) and judged at commit COMMIT_JUDGE.
+
+.. code-block:: text
+
+   SIGNOFF_11_LINES
+
+Hand-off views of lockmon-4. The LEF and the three Liberty views are
+committed in ``views/lockmon/`` and compared by the release 1.1
+configuration's ``rebuilt`` items; the others are built by ``make lockmon``
+into ``build/bluestem_pcc_lockmon/views``. The GDS is written without time
+stamps and the SPEF view with a fixed date, so a rebuild can be matched to
+these sums.
+
+============================ ============ ================================================================
+file                         bytes        SHA-256
+============================ ============ ================================================================
+``bluestem_pcc.gds``         109,789,624  9c8d47421474aad0c56ab2d85c8edb5bada4c6943fcf69e07fced8a070a1d387
+``bluestem_pcc.v``           12,788,791   723bf1f3abdfbdb9af762c7dcbaf555a90329683fe8b021a59ae67f45d4cfc75
+``bluestem_pcc.spef``        98,823,159   0ff26e42b51f6b67b92528d52fe6fad1d0d318c7a4ff79841b904599b8cb76a1
+``bluestem_pcc_func.sdc``    47,901       c6aad839280b37525c798c9c52f1101bd97b12e4ffa6bf22324a0ff68788baaa
+``bluestem_pcc_shift.sdc``   51,681       d66cbd00f4e603b55bf6567375f6d16fdc51dfb402eb6bf4c3a5d04412ea25ac
+``bluestem_pcc.lef``         22,061       6c86dc6cf81c02b956671e5ff46fe2185ce0c158a6737c635456c1228e33a320
+``bluestem_pcc_slow.lib``    89,237       48e603ce1bfd48575f11349ec62aba143a555bb5fb6ff06fdbea45f44134ce16
+``bluestem_pcc_typ.lib``     89,231       37e47ca77701415d5dbedc35cf5f768cc9c35fdc6d8ee65fce1cf302390d2b9d
+``bluestem_pcc_fast.lib``    89,237       940ff202003a757b84ed8ee97ef775e91e411d9ac8d987ca66f26123f94d2312
+============================ ============ ================================================================
+
+The LEF and both SDC views are identical to release 1.0's. Clock insertion
+carried by the Liberty views, least and greatest over rise and fall (ns):
+
+========== ============= ============= ============= ============= =============
+corner     clk_core      lane_i_clk    lane_q_clk    tx_clk        ring_clk
+========== ============= ============= ============= ============= =============
+slow, 1.1  1.717 / 2.397 0.887 / 1.003 0.908 / 1.031 0.830 / 1.085 0.547 / 0.635
+slow, 1.0  1.693 / 2.386 0.888 / 1.004 0.908 / 1.031 0.830 / 1.085 0.548 / 0.635
+typical    1.092 / 1.526 0.564 / 0.645 0.575 / 0.659 0.523 / 0.697 0.344 / 0.406
+fast       0.734 / 1.043 0.377 / 0.437 0.383 / 0.442 0.347 / 0.507 0.228 / 0.274
+========== ============= ============= ============= ============= =============
+
+The typical and fast rows are release 1.1's; release 1.0's differ from them by
+at most 0.016 ns.
+
+Changed with this release for release 1.0 as well: its GDS and SPEF views are
+now written without time stamps (``bluestem_pcc.gds`` 108,009,432 bytes,
+49cb3e50461336eb461eceaa66592d1af54703c2b5e287dfc14ac31f5c26b5fc;
+``bluestem_pcc.spef`` 96,783,368 bytes,
+ce97630415a8de16d8d691910bba64c68ade3aee4ae9472901906ac9017a2aa2), and its
+idle ratio is measured from a simulation of the final netlist: 8.76% in place
+of 2.33% (runs/power-and-liberty.rst).
+
+OPEN_11
+
 1.0
 ---
 
@@ -67,4 +129,5 @@ Open items: none in ``signoff/pending``. The weaknesses listed in the README
 stand (no far-end lock detector, the size against the first estimate, the
 limits of the shift simulation and of the Gray-bus failing case).
 
-The commit of release 1.0 is tagged ``v1.0``.
+Release 1.0 is commit 3adf04d. The repository carries no tag, so every
+release is named by its commit.

@@ -3,8 +3,10 @@ L = build/bluestem_pcc_lockmon
 LOCKMON_JSON = eco/lockmon/design.json
 LOCKMON_PATCHES = eco/lockmon/rtl.patch eco/lockmon/tb.patch
 
-# patched copies of the released rtl and bench
-$(L)/src.inputs: $(LOCKMON_PATCHES) $(RTL_FILES) $(BENCH_FILES) FORCE
+# patched copies of the released rtl and bench, whose files come from release 1.0's description even
+# where a check's make reads the patched one
+LOCKMON_BASE := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+$(L)/src.inputs: $(LOCKMON_PATCHES) $(LOCKMON_BASE) FORCE
 	$(stamp)
 $(L)/src/done: $(L)/src.inputs
 	rm -rf $(L)/src && mkdir -p $(L)/src

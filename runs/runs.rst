@@ -416,6 +416,50 @@ otherwise. Records of the runs that decided something are beside this table.
      - none
      - 0 (router, sign-off)
      - closure.rst
+   * - r27 rebuilt
+     - 3452921 (release 1.0), flow of 3adf04d
+     - GDS and views from an empty build folder
+     - 81,524
+     - as r27
+     - +0.208 (final, sign-off's views), as r27 to the byte
+     - 0
+     - +0.059 (fast, func, final)
+     - none
+     - 0 (router)
+     - lockmon-eco.rst
+   * - lockmon-1
+     - r27 with the lock monitor patch
+     - ECO routed, final report
+     - 81,524 + 1,241 added
+     - not read
+     - +0.208 (patched, r27 SPEF read over the estimate); -1.315 (final)
+     - -10.9 (final)
+     - +0.043 (fast, final)
+     - none
+     - 0 (router)
+     - lockmon-eco.rst
+   * - lockmon-3
+     - as lockmon-1, 13-bit magnitudes, repair on estimates
+     - ECO routed, final report
+     - 81,524 + 1,211 added
+     - not read
+     - -0.728 (patched, estimate); +0.202 (repaired, estimate); +0.009 (final)
+     - 0 (final)
+     - +0.041 (fast, final)
+     - none
+     - 0 (router)
+     - lockmon-eco.rst
+   * - lockmon-4
+     - as lockmon-3, ring unlock bound 28 (release 1.1)
+     - ECO routed, GDS, views, sign-off, own checks
+     - 81,524 + 1,225 added
+     - not read
+     - -0.866 (patched, estimate); +0.202 (repaired, estimate); +0.169 (final); -0.063 (final, kit views)
+     - 0 (final)
+     - +0.058 (fast, final)
+     - none
+     - 0 (router)
+     - lockmon-eco.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

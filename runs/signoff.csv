@@ -14,3 +14,21 @@ bluestem_pcc,setup_slack_ns,0.208284
 bluestem_pcc,synth_cells,169195
 bluestem_pcc,timed_endpoints,38694
 bluestem_pcc,wire_length_um,4.12999e+06
+bluestem_pcc_lockmon,bench_lockmon_walk_own_db_lock_en,-9.84
+bluestem_pcc_lockmon,bench_lockmon_walk_own_db_lock_off,-8.66
+bluestem_pcc_lockmon,bench_lockmon_walk_own_db_zero_estimate,-9.7
+bluestem_pcc_lockmon,bench_throughput_msps,58.47
+bluestem_pcc_lockmon,cell_area_um2,1.62449e+06
+bluestem_pcc_lockmon,core_area_um2,3.94425e+06
+bluestem_pcc_lockmon,die_area_um2,4.14536e+06
+bluestem_pcc_lockmon,excepted_endpoints,1556
+bluestem_pcc_lockmon,exceptions,12
+bluestem_pcc_lockmon,hold_slack_ns,0.054636
+bluestem_pcc_lockmon,max_delays_ns,6
+bluestem_pcc_lockmon,multicycles,3
+bluestem_pcc_lockmon,period_ns,8.51
+bluestem_pcc_lockmon,power_mw,89.1325
+bluestem_pcc_lockmon,setup_slack_ns,0.168872
+bluestem_pcc_lockmon,synth_cells,170810
+bluestem_pcc_lockmon,timed_endpoints,38990
+bluestem_pcc_lockmon,wire_length_um,4.28953e+06
