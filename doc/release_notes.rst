@@ -11,11 +11,24 @@ is its reset value, the block behaves as release 1.0. Pins, pin places, the
 outline, the clocks, the resets, the port budgets and the scan ports are
 unchanged, so release 1.0's integration holds. It was built by ``make
 lockmon`` as a functional ECO on release 1.0's final database (run
-lockmon-4, runs/lockmon-eco.rst) and judged at commit COMMIT_JUDGE.
+lockmon-4, runs/lockmon-eco.rst) from the scripts of commit c7aa04d and
+judged at commit 8c0f990.
 
 .. code-block:: text
 
-   SIGNOFF_11_LINES
+   signoff run signoff/bluestem_pcc_lockmon.toml --record (commit 8c0f990)
+   SIGNOFF PASS bluestem_pcc_lockmon: 31 passed; not applicable: levels, faults, record
+   PASS  drc          3 of 3 items passed, 2761 s (the kit's extra rules run)
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        7 of 7 items passed
+   make lockmon-checks: clock gates: PASS; floorplan check: clean; clock skew: PASS;
+   fourstate: PASS; gray bus: PASS; idle power: PASS; scan shift: pass, 18 chains,
+   9507 flops; tap latency: PASS; every failing case rejected
+
+   signoff run signoff/bluestem_pcc.toml (release 1.0, same tree)
+   SIGNOFF PASS bluestem_pcc: 31 passed; not applicable: frozen, levels, faults
+
+``signoff run --release`` was not run for release 1.1.
 
 Hand-off views of lockmon-4. The LEF and the three Liberty views are
 committed in ``views/lockmon/`` and compared by the release 1.1
@@ -61,7 +74,14 @@ ce97630415a8de16d8d691910bba64c68ade3aee4ae9472901906ac9017a2aa2), and its
 idle ratio is measured from a simulation of the final netlist: 8.76% in place
 of 2.33% (runs/power-and-liberty.rst).
 
-OPEN_11
+Known limitations of release 1.1: the far end must still be
+frequency-locked to tx_clk (timing recovery is the next planned change); the
+lock monitor's ring band has a margin of 3 at the lowest Es/N0 of 9 dB; the
+ECO added 1,225 cells against the plan's figure of about 1,000; and on the
+kit's own 0.1.4 cell views the database misses setup by up to 63 ps on 8
+endpoints, while sign-off, on the flow scripts' 0.1.3 copy, passes. The README
+lists these with the untested cases of the bench. ``signoff/pending`` is
+empty.
 
 1.0
 ---

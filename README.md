@@ -14,7 +14,7 @@ clocks, in two modes (func, shift).
 Release 1.1 adds a far-end lock monitor, which stops the remodulated
 subtraction while the far-end decisions are unreliable, as a functional ECO
 on release 1.0's routed database (run r27). Its figures below come from the
-ECO run lockmon-4 at commit COMMIT_1_1; release 1.0's from r27 (commit 3adf04d).
+ECO run lockmon-4, built by make from the scripts of commit c7aa04d; release 1.0's from r27 (commit 3adf04d).
 
 ![layout of the release 1.1 ECO database, standard cells coloured by unit, the ECO's cells in magenta](doc/layout.png)
 
@@ -24,23 +24,29 @@ Release 1.1 is judged by `signoff/bluestem_pcc_lockmon.toml` (level
 `bluestem_pcc_lockmon`), which includes the same locked limits and adds a
 `[frozen]` table against r27's final database and goals on what the ECO may
 change. Release 1.0 is judged by `signoff/bluestem_pcc.toml` as before.
-Both configurations were run at commit COMMIT_JUDGE: VERDICT_LINE
+Release 1.1 was judged at commit 8c0f990: `SIGNOFF PASS bluestem_pcc_lockmon:
+31 passed` (with `--record`; the kit's extra DRC rules run), and every own
+check passes on the ECO database and rejects its failing case (`make
+lockmon-checks`). Release 1.0 gives `SIGNOFF PASS bluestem_pcc: 31 passed` on
+the same tree (run at commit 019f2ce, after which nothing that its judgement
+reads changed), and its own checks pass with their failing cases rejected.
+`signoff/pending` is empty.
 
 | target | specification | release 1.1 (lockmon-4) | release 1.0 (r27) | from |
 |---|---|---|---|---|
 | setup, both modes, slow corner | 0 ns or better | +0.169 ns func and shift (a ring-to-core crossing to a new register field, against its 6.0 ns bound); clk_core +0.198 ns | +0.208 ns func, +1.573 ns shift | sign-off |
 | hold, both modes, all corners | 0 ns or better | +0.058 ns (fast corner) | +0.055 ns | sign-off |
 | setup and hold on the kit's 0.1.4 views | none | setup -0.063 ns (8 endpoints, func slow), hold +0.023 ns | setup -0.027 ns (1 endpoint, func slow), hold +0.032 ns | `make kit-timing` |
-| DRC, LVS | clean | DRC_11 | 0 violations; LVS clean | sign-off |
-| RTL against the final netlist; equivalence | equal | EQUIV_11 | equal | sign-off |
-| ECO: cells added, moved, nets routed again | about 1,000; none; changed nets only | ECO_11 | | sign-off frozen and goals |
+| DRC, LVS | clean | 0 violations (the kit's extra rules run); LVS clean | 0 violations; LVS clean | sign-off |
+| RTL against the final netlist; equivalence | equal | equal to the resynthesized patched RTL; against the RTL 157 of 30,819 compare points rest on 20,000 random cycles | equal | sign-off |
+| ECO: cells added, moved, nets routed again | about 1,000; none; changed nets only | 1,225 cells added, none moved or removed, 1 resized; 3,102 nets changed, 2,374 of them routed again by the stage | | sign-off frozen and goals |
 | clock gates added by the ECO | none | none (141, as r27) | | `check-clock-gates` |
 | core skew, insertion | 0.6 ns, 2.7 ns | 0.487 ns, 2.450 ns | 0.474 ns, 2.420 ns | `check-clock-skew` |
 | lane skew, insertion | 0.5 ns, 2.7 ns | I 0.078 / 1.053 ns, Q 0.069 / 1.082 ns | I 0.078 / 1.054 ns, Q 0.069 / 1.083 ns | `check-clock-skew` |
 | Gray-bus spread, per bit | 1.5 ns, 6.0 ns | largest spread 0.633 ns, slowest bit 1.349 ns (lane Q read pointer, slow corner) | 0.630 ns, 1.346 ns | `check-gray-bus` |
 | idle power | 15% of full load | 8.94% (8.583 mW against 95.987 mW) | 8.76% (8.323 mW against 94.975 mW) | `check-idle-power` |
-| power, workload, typical corner | none | POWER_11 | 88.19 mW | sign-off |
-| static IR drop | 3% per rail | IR_11 | 0.074% | sign-off |
+| power, workload, typical corner | none | 89.13 mW | 88.19 mW | sign-off |
+| static IR drop | 3% per rail | 0.079% (VDD) | 0.074% | sign-off |
 | decision to tap | 8 cycles | 7 cycles at most in all 12 bench runs | 7 cycles | `check-tap-latency` |
 | throughput | 58.4 Msps or more | 58.47 Msps | 58.47 Msps | sign-off bench |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | sign-off |
@@ -133,8 +139,8 @@ Liberty that the installed OpenROAD flow scripts carry for the kit.
     make signoff     # both releases from a clean checkout, the signoff command on both, the own checks on both
     make kit-timing B=build/bluestem_pcc_lockmon   # a final database on the kit's 0.1.4 views
 
-The test command of the CI is `make ci`, which `.ci/run` calls. It runs in
-about 20 minutes: release 1.0's RTL and bench are frozen, so its mutants and
+The test command of the CI is `make ci`, which `.ci/run` calls. It passed in
+11 minutes 22 seconds in a fresh clone of commit 8c0f990 with an empty HOME: release 1.0's RTL and bench are frozen, so its mutants and
 coverage stand as signed off and only its lock, design and bench checks run
 there; release 1.1's patched RTL and bench get all five. The layout checks,
 the ECO and the own checks run in `make signoff`, outside CI. Each own check
