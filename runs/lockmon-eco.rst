@@ -128,11 +128,12 @@ repairs on sign-off's 0.1.3 views and holds release 1.0's cells, so it does
 not close 0.1.4; r27 itself misses there by 27 ps.
 
 
-
 Sign-off of lockmon-4 at commit 8c0f990 (``--record``): ``SIGNOFF PASS
 bluestem_pcc_lockmon: 31 passed``, with DRC clean on the kit's extra rules,
 LVS clean, equivalence with the resynthesized patched RTL proved, frozen 7 of
 7 and goals 7 of 7. Its first full run, at commit c7aa04d's tree, failed only
 the goal on rerouted nets (3,102 against a first bound of 3,000). Every own
 check passes on the ECO database and rejects its failing case.
-What was not run or not met is listed in the README's open items; signoff run --release was not run for release 1.1.
+
+What was not run or not met is listed in the README's open items.
+``signoff run --release`` was not run for release 1.1.
