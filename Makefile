@@ -65,6 +65,8 @@ $(B)/5_stitch.inputs: flow/scan_stitch.tcl $(CONFIG) constraints/scan_ports.tcl 
 	$(stamp)
 $(B)/5_stitch.odb: $(B)/5_stitch.inputs
 	$(OPENROAD) flow/scan_stitch.tcl > $(B)/5_stitch.log 2>&1 || (tail -20 $(B)/5_stitch.log; exit 1)
+# the chain listing is written by the stitching stage, so that a make from an empty folder finds its rule
+$(B)/scan_chains.txt: $(B)/5_stitch.odb ;
 
 # detailed placement
 $(B)/6_dpl.inputs: flow/detail_place.tcl flow/reports.tcl flow/repair.tcl $(CONFIG) $(CONSTRAINTS) $(B)/5_stitch.odb FORCE
