@@ -450,10 +450,10 @@ current decision and taps 2 and 3 on the previous one, for sample 0 and sample
 Lock monitor
 ------------
 
-From release 1.1 a lock monitor judges the decisions and stops the
-remodulated subtraction while they are unreliable. With ``CTRL.LOCK_EN``
-clear the block is release 1.0 exactly. The monitor itself runs whatever
-``LOCK_EN`` holds.
+A lock monitor judges the decisions and stops the remodulated subtraction
+while they are unreliable. It was added in release 1.1. Release 1.2 averages
+the ring over 256 decisions, starts the ring average inside the lock band, and
+hides the monitor while ``CTRL.LOCK_EN`` is clear.
 
 For each decision ``d(n)`` whose equalizer error is formed within the run,
 which is every decision but the last before a stop, the monitor takes one
@@ -464,21 +464,28 @@ section:
 
    m(n)  = min(|er| + |ei|, 4095)                 |-32768| is 32768
    o(n)  = 1 for an outer-ring index (4 to 15), else 0
-   AE(n) = AE(n - 1) + m(n) - (AE(n - 1) >> 6)     18 bits unsigned
-   AR(n) = AR(n - 1) + 64 o(n) - (AR(n - 1) >> 6)  13 bits unsigned
+   AE(n) = AE(n - 1) + m(n) - (AE(n - 1) >> 6)        18 bits unsigned
+   AR(n) = AR(n - 1) + 64 o(n) - (AR(n - 1) >> 8)     15 bits unsigned
 
-The error average is ``AE >> 6`` (0 to 4,095) and the ring average
-``AR >> 6`` (0 to 64, where 48 is a ring share of 12/16). Both are first-order
-averages with a time constant of 64 decisions. At every run start
-``AE = 262080``, ``AR = 0`` and the monitor is unlocked.
+The error average is ``AE >> 6`` (0 to 4,095), a first-order average over 64
+decisions. The ring average is ``AR >> 8`` (0 to 64, where 48 is a ring share
+of 12/16), a first-order average over 256 decisions. ``AR`` never exceeds
+16,384. At every run start ``AE = 262080``, ``AR = 10240`` (40 << 8) and the
+monitor is unlocked.
 
 After each update the state is evaluated on the new averages:
 
 - unlocked to locked when ``(AE >> 6) < LOCK_LEVEL`` and
-  ``40 <= (AR >> 6) <= 56``;
-- locked to unlocked when ``(AE >> 6) > UNLOCK_LEVEL``, ``(AR >> 6) < 28`` or
-  ``(AR >> 6) > 60``;
+  ``40 <= (AR >> 8) <= 56``;
+- locked to unlocked when ``(AE >> 6) > UNLOCK_LEVEL``, ``(AR >> 8) < 28`` or
+  ``(AR >> 8) > 60``;
 - otherwise the state is kept.
+
+The ring bounds are fixed. A ring average above 60 unlocks a locked monitor
+and one above 56 keeps an unlocked monitor from locking, as for a far end
+whose every decision falls on the outer ring. ``LOCK_LEVEL`` and
+``UNLOCK_LEVEL`` are read at each evaluation, so a write of ``LOCK`` during a
+run takes effect at the first evaluation after the write.
 
 The update for ``d(n)`` is made in cycle 2 of slot ``n + 7``, the cycle in
 which the equalizer writes its taps for ``d(n)``. The averages change one
@@ -486,66 +493,143 @@ cycle later and the state one cycle after the averages.
 
 Let ``S(k)`` be the state after the update of ``d(k)``, with ``S(-1)`` and
 ``S(-2)`` unlocked. The remodulation term of ``d(n)`` is zero,
-``f_0(n) = f_1(n) = 0``, when ``LOCK_EN`` is set and ``S(n - 2)`` is unlocked.
-The zero is applied to the rotated channel estimates ``cr_0`` to ``cr_3`` as
-they load in cycles 2 and 3 of the slot that loads ``d(n)``, from an enable
-sampled in cycle 1 of that slot, so the 7-cycle decision-to-tap path is
-unchanged. While the remodulation is zero the replica adapts on the residual
-by plain LMS, as with a zero channel estimate. The equalizer and the carrier
-loop keep adapting, so a far end that returns is locked again.
+``f_0(n) = f_1(n) = 0``, when ``LOCK_EN`` is set and ``S(n - 2)`` is unlocked,
+so a change of state at the update of ``d(k)`` first applies to the
+remodulation of ``d(k + 2)``, as in release 1.1. The zero is applied to the
+rotated channel estimates ``cr_0`` to ``cr_3`` as they load in cycles 2 and 3
+of the slot that loads ``d(n)``, from an enable sampled in cycle 1 of that
+slot, so the 7-cycle decision-to-tap path is unchanged. While the remodulation is zero the replica adapts on the
+residual by plain LMS, as with a zero channel estimate. The equalizer and the
+carrier loop keep adapting, so a far end that returns is locked again.
 
-``STATUS.FAR_LOCK`` reads the state while ``STATUS.RUNNING`` is set and 0
-otherwise. ``FLAGS.LOCK_LOST`` is set by an update that takes the state from
-locked to unlocked while a run is active. A run start, a stop, ``RESTART``,
-idle entry and exit, a lane overflow and each reset alone reset the state
-without an update and never set it. ``rst_core_n`` clears the averages, the
-state, ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST``. ``rst_ring_n`` alone leaves
-``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` as they are. A lane or transmit reset
-alone stops the run, and the next run starts unlocked. The averages, the state
-and the sampled enable sit on the gated branch of clk_core, so they hold while
-idle and restart at the next run. ``LOCK_EN``, ``LOCK`` and ``LOCK_LOST`` sit
-with the other registers on the ungated branch.
+The monitor runs whatever ``LOCK_EN`` holds. ``LOCK_EN`` resets to 0 and
+gates what the monitor shows:
+
+========================= ====================================================
+output                    rule
+========================= ====================================================
+``STATUS.FAR_LOCK``       the state, while ``STATUS.RUNNING`` and ``LOCK_EN``
+                          are both set, else 0
+``FLAGS.LOCK_LOST``       set by an update that takes the state from locked to
+                          unlocked while a run is active and ``LOCK_EN`` is set
+remodulation zero         ``LOCK_EN`` set and ``S(n - 2)`` unlocked, as above
+========================= ====================================================
+
+With ``LOCK_EN`` clear, every port and every register read and write behave as
+in release 1.0, except that address 0x15 reads the reset value of ``LOCK``
+where release 1.0 read 0.
+
+Setting ``LOCK_EN`` during a run shows the state as it stands, so
+``FAR_LOCK`` can read 1 at once, and a loss that happened while it was clear
+never sets ``LOCK_LOST``. Clearing ``LOCK_EN`` during a run makes
+``FAR_LOCK`` read 0 from the next read, and a later loss does not set
+``LOCK_LOST``. In both cases the remodulation follows the rule of release 1.1:
+the first decision affected is the one whose slot's cycle 1 follows the
+write's arrival in clk_core.
+
+An update that takes the state from locked to unlocked in the same cycle as a
+ring write of 1 to ``LOCK_LOST`` leaves the flag set, since setting wins. A
+run start, a stop, ``RESTART``, idle entry and exit, a lane overflow and each
+reset alone reset the state without an update and never set ``LOCK_LOST``.
+They end the run in which a pending update would have been judged, so an
+update that falls in the cycle of such a clear or after it never sets the
+flag, and the next run starts unlocked with the start values above.
+``rst_core_n`` returns the averages to their start values, resets the state,
+and returns ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` to their reset values.
+``rst_ring_n`` alone leaves ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` as they
+are. A lane or transmit reset alone stops the run, and the next run starts
+unlocked. The averages, the state and the sampled enable sit on the gated
+branch of clk_core, so they hold while idle and restart at the next run.
+``LOCK_EN``, ``LOCK`` and ``LOCK_LOST`` sit with the other registers on the
+ungated branch.
 
 Operating Es/N0 and the lock levels
 -----------------------------------
 
-From release 1.1 the far end is supported from an Es/N0 of 9 dB (16APSK at
-code rate 2/3) upwards. Es/N0 is taken as the slicer sees it: the equalizer
-starts from its centre tap, which takes one lane sample of each symbol, so Es
-is the far end's symbol energy on that sample and N0 the noise on one lane
-sample. The monitor's levels are derived at 9 dB from the reference model on
-the cases ``lock9``, ``quiet9`` and ``walk9`` (base echo and far-end channels,
-gains at reset). In ``walk9`` the far end's delay moves out to 4.5 lane
-samples, past the equalizer's span, and back. With ``x[0]`` in the first half
-of a far-end symbol this puts the centre tap on the edge of the pulse.
-
-================================= ========== ================ ===============
-run at 9 dB                       decisions  error average    ring average
-                                             min, mean, max   min, mean, max
-================================= ========== ================ ===============
-locked (10 runs, from decision    150,000    208, 246, 286    35, 44.8, 53
-1,000)
-far end walked out (7 runs, the   8,064      219, 252, 278    19, 26.4, 36
-held delay)
-no far-end carrier (4 runs)       30,000     201, 231, 262    0, 0.7, 4
-walk with ``x[0]`` in the second  14,000     max 352          min 34
-half (stays locked)
-================================= ========== ================ ===============
+The far end is supported from an Es/N0 of 9 dB (16APSK at code rate 2/3)
+upwards. Es/N0 is taken as the slicer sees it: the equalizer starts from its
+centre tap, which takes one lane sample of each symbol, so Es is the far end's
+symbol energy on that sample and N0 the noise on one lane sample.
 
 The error average does not tell a lost far end from a locked one at 9 dB,
-since both lost cases read lower than a locked run. Loss is found by the ring
-average. ``LOCK_LEVEL`` resets to 384, 98 above the highest error average of a
-settled locked run, so the ring band alone decides the lock of a settled far
-end while acquisition waits for the error average to fall from 4,095.
-``UNLOCK_LEVEL`` resets to 448, 162 above the locked maximum and 96 above the
-second-half walk, which must stay locked.
+because a lost far end reads lower. ``LOCK_LEVEL`` resets to 384 and
+``UNLOCK_LEVEL`` to 448. The error average of a locked far end reaches at most
+308 in the hold runs below (mean metric 248), so the error band only delays the
+first lock until the average has fallen from 4,095, at decision 200 to 300.
+Loss is found by the ring average.
 
-The ring band is fixed. Its unlock bound is 28, below the lowest ring average
-of a locked run (31, met by the bench run ``test=drift,lock_hold,seed=3``
-after 20,120 decisions, and 35 in the model runs above) and above the mean of
-a walked-out far end (26.4), which therefore falls below it within a few tens
-of decisions. A first bound of 32 unlocked that locked run. The margin is 3 at
-9 dB and grows with Es/N0, since noise moves decisions across the rings.
+The bounds are derived from the ring shares of the reference model at 9 dB
+with the base echo and far-end channels and the gains at reset, on streams
+that do not repeat. The rate at which a settled far end crosses a bound is the
+stationary crossing rate of the ring recursion above, computed exactly as a
+Markov chain over the 2^15 states of ``AR`` with independent decisions at the
+given share, and scaled by 9 x 10^10 decisions an hour at 25 MBd. The share
+used for the lower bound is the lowest 256-decision share over the run,
+averaged at each point over the runs of one symbol-phase half, which keeps the
+wander of the share and removes the binomial spread that the chain already
+holds. The measured 256-decision counts spread about that mean by 0.94 to
+1.06 times the binomial variance, so the decisions are independent within
+the span. The upper bound is evaluated at a share of 12/16 and at the highest
+share measured. The error band is bounded by a Chernoff bound on the measured
+distribution of ``m(n)``, and it never decides a hold. The time to unlock is
+the first passage of the same chain from the ring average measured when the
+far end reaches its lost position, at the highest share measured there.
+
+The figures come from ``make lock-hold-measure`` (model of release 1.2, 64
+runs of 32,768 decisions for the hold, 2,097,152 decisions in all, of which
+1,048,576 have a triangular symbol-phase wander of 0.1 lane samples either way
+with a period of 4,096 symbols, as in the testbench's wander case) and
+``make lock-hold``:
+
+=================================== ===== ===== ==== ===== ======== ===============================
+case at 9 dB                        share mean  std  bound distance crossings an hour, or
+                                                           (std)    decisions to unlock
+=================================== ===== ===== ==== ===== ======== ===============================
+locked, no wander                   0.637 40.75 1.39 < 28  9.16     3.6e-11 an hour
+locked, wander 0.1                  0.586 37.50 1.42 < 28  6.67     0.016 an hour
+locked, share 12/16                 0.750 48.00 1.26 > 60  9.52     6e-28 an hour
+locked, highest share measured      0.808 51.69 1.15 > 60  7.20     3e-12 an hour
+lost near x.5, lowest of 12 cases   0.415 26.53 1.42 < 28  -1.03    640 median, 1,651 at 99.9%
+lost near x.5, highest of 12 cases  0.433 27.69 1.43 < 28  -0.22    812 median, over 2,048 at 99.9%
+no far-end carrier                  0.016 1.00  0.45 < 28  -59.6    146 median, 172 at 99.9%
+=================================== ===== ===== ==== ===== ======== ===============================
+
+The distance is that of the mean ring average from the bound, in standard
+deviations of the average, negative where the mean lies beyond the bound.
+The locked shares are the lowest of decisions 1,024 to 20,479 of each run.
+At 6 of the 12 lost cases (4.55 and 6.55 in the first half, 5.45, 5.55, 7.45
+and 7.5 in the second) the chain leaves a chance of 1.1 x 10^-3 to
+7.7 x 10^-3 that the unlock comes later than 2,048 decisions, which misses the
+limit of 10^-3 set for a 20-seed test. The model's unlock times were 266 to
+1,020 decisions after the lost position was reached in 96 runs (8 seeds for
+each case and half) and 128 to 148 after the carrier stopped in 8 runs. At a share of 0.70, release 1.1's 64-decision average crosses its bound of 28 about
+7 times an hour. At a share of 12/16 it crosses 60 about twice an hour, and at
+the 0.586 share of a wandering far end about 6 x 10^6 times an hour.
+
+A far end at 9 dB is not settled for long in the model. Its equalizer drifts,
+so the ring share falls with run time, to 0.55 to 0.62 by decision 33,000 in
+the runs above. In one run of 520,000 decisions without wander, outside the
+measured input, the centre tap shrank from 1,024 to about 690 and the share
+fell to 0.01 by about decision 200,000, where the far end is lost and the
+monitor unlocks it. Over the whole 33,000 decisions the lowest share with the 0.1
+wander is 0.548, where the lower bound is crossed about 800 times an hour.
+With a wander of 0.15 lane samples the lowest share of decisions 1,024 to
+20,479 is 0.532 (3.6 x 10^4 an hour). At 12 dB and 15 dB the share held at
+0.72 and 0.75 over 250,000 decisions (one run each, outside the measured
+input).
+
+A far end is lost only where its delay leaves the centre tap on the edge of
+the pulse. Past the equalizer's span this happens for delays within 0.05 of
+4.5 and 6.5 lane samples with ``x[0]`` in the first half of a far-end symbol,
+and of 5.5 and 7.5 with ``x[0]`` in the second half. There the ring share is
+0.37 to 0.43 over the first 2,048 decisions. The other half reads 0.76 to 0.81
+and stays locked, as do whole-sample delays (0.69, one run each at 4 to 9
+lane samples, outside the measured input). From 0.1 to 0.2 of a lane sample
+away from x.5 the share is 0.39 to 0.52, and the monitor unlocks late or not
+at all. A run that starts with the far end lost (delay 0.5 or 4.5) or
+without a far-end carrier never locks, because ``AR`` falls from 40 before the
+error average allows a lock (chain probability below 10^-7). A run with the
+far end present locks at decision 213 to 296.
 
 Decision output
 ---------------
