@@ -1,7 +1,7 @@
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/bluestem_pcc
 SIGNOFF_CI_CHECKS ?= lock,design,bench
-LOCKMON_CI_CHECKS ?= lock,design,bench,mutants,coverage
+V12_CI_CHECKS ?= lock,design,bench,mutants,coverage
 export DESIGN_JSON BUILD_DIR
 
 OPENROAD = openroad -no_splash -threads 8 -exit
@@ -167,13 +167,15 @@ picture: $(B)/9_final.png
 early: $(B)/6_dpl.odb
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-early
 
-# Sign-off checks, the flow to placement and the floorplan tests, stopping at the first failure. Release
-# 1.0's RTL and bench are frozen, so its mutants and coverage stand as signed off and only the lock,
-# design and bench run for it; the lock monitor's patched RTL and bench get all five.
+# Sign-off checks, the flow to placement and the floorplan tests, stopping at the first failure. The RTL and
+# bench of releases 1.0 and 1.1 are frozen, so their mutants and coverage stand as signed off and only
+# the lock, design and bench run for them; release 1.2's patched RTL and bench get all five.
 ci:
 	signoff run signoff/bluestem_pcc.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 	$(MAKE) lockmon-src
-	signoff run signoff/bluestem_pcc_lockmon.toml --only $(LOCKMON_CI_CHECKS) --out build/signoff-ci-lockmon
+	signoff run signoff/bluestem_pcc_lockmon.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci-lockmon
+	$(MAKE) v1_2-src
+	signoff run signoff/bluestem_pcc_v1_2.toml --only $(V12_CI_CHECKS) --out build/signoff-ci-v1_2
 	$(MAKE) place
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-ci-early
 	$(MAKE) check-floorplan
@@ -219,16 +221,21 @@ OWN_CHECKS_BAD :=
 include $(sort $(wildcard mk/*.mk))
 
 # The whole sign-off from a clean checkout: release 1.0 to GDS and its views, the lock monitor ECO on it
-# with its own views, the command on both configurations side by side, and the own checks on both
-# databases. Every part runs even after a failure, and any failure fails the target.
-signoff: gds views lockmon
+# (release 1.1) and release 1.2's ECO on that, each with its views; the command on the three
+# configurations side by side, then the own checks on the three databases side by side. Every part runs
+# even after a failure, and any failure fails the target.
+signoff: gds views lockmon v1_2
 	@status=0; \
 	signoff run signoff/bluestem_pcc.toml --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
-	signoff run signoff/bluestem_pcc_lockmon.toml --out build/signoff-lockmon > build/signoff-lockmon.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; \
-	tail -3 build/signoff.log build/signoff-lockmon.log; \
-	$(MAKE) -k check-floorplan check-floorplan-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) || status=1; \
-	$(MAKE) -k lockmon-checks || status=1; \
+	signoff run signoff/bluestem_pcc_lockmon.toml --out build/signoff-lockmon > build/signoff-lockmon.log 2>&1 & lockmon=$$!; \
+	signoff run signoff/bluestem_pcc_v1_2.toml --out build/signoff-v1_2 > build/signoff-v1_2.log 2>&1 & v1_2=$$!; \
+	wait $$release || status=1; wait $$lockmon || status=1; wait $$v1_2 || status=1; \
+	tail -3 build/signoff.log build/signoff-lockmon.log build/signoff-v1_2.log; \
+	$(MAKE) -k check-floorplan check-floorplan-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) > build/checks.log 2>&1 & release=$$!; \
+	$(MAKE) -k lockmon-checks > build/checks-lockmon.log 2>&1 & lockmon=$$!; \
+	$(MAKE) -k v1_2-checks > build/checks-v1_2.log 2>&1 & v1_2=$$!; \
+	wait $$release || status=1; wait $$lockmon || status=1; wait $$v1_2 || status=1; \
+	grep -h -e FAIL -e "rejects" -e "Error" build/checks.log build/checks-lockmon.log build/checks-v1_2.log; \
 	exit $$status
 
 clean:

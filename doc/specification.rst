@@ -214,8 +214,10 @@ change of another clock, so from one run to the next the sample phase against
 the reference and the far-end symbols can move by one lane sample, which is
 half a symbol.
 
-Configuration registers other than ``CTRL`` must be written while no run is
-active. A write during a run takes effect at a symbol that is not specified.
+Configuration registers other than ``CTRL`` and ``LOCK`` must be written while
+no run is active. A write during a run takes effect at a symbol that is not
+specified. ``LOCK`` takes effect at the lock monitor's next evaluation (Lock
+monitor).
 
 Idle and the root clock gate
 ----------------------------
@@ -591,7 +593,7 @@ locked, share 12/16                 0.750 48.00 1.26 > 60  9.52     6e-28 an hou
 locked, highest share measured      0.808 51.69 1.15 > 60  7.20     3e-12 an hour
 lost near x.5, lowest of 12 cases   0.415 26.53 1.42 < 28  -1.03    640 median, 1,651 at 99.9%
 lost near x.5, highest of 12 cases  0.433 27.69 1.43 < 28  -0.22    812 median, over 2,048 at 99.9%
-no far-end carrier                  0.016 1.00  0.45 < 28  -59.6    146 median, 172 at 99.9%
+no far-end carrier                  0.016 1.00  0.45 < 28  -59.6    146 median, 168 at 99.9%
 =================================== ===== ===== ==== ===== ======== ===============================
 
 The distance is that of the mean ring average from the bound, in standard

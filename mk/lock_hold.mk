@@ -3,7 +3,7 @@ OWN_CHECKS += lock-hold
 OWN_CHECKS_BAD += check-lock-hold-bad
 .PHONY: lock-hold lock-hold-measure check-lock-hold-bad
 
-LOCK_HOLD_DIR ?= build/lock_hold
+LOCK_HOLD_DIR ?= $(B)/lock_hold
 LOCK_HOLD_MEASURED = tools/lock_hold/measured.txt
 LOCK_HOLD_FIGURES = tools/lock_hold/lock_hold.txt
 LOCK_HOLD_BAD = tests/cases/lock_hold_low_share.txt

@@ -123,8 +123,9 @@ lockmon: lockmon-gds lockmon-views
 check-clock-gates: $(L)/9_final.odb
 	python3 tests/clock_gates/clock_gates.py $(LOCKMON_START)/9_final.v $(L)/9_final.v
 
+CLOCK_GATES_BAD_LOG ?= $(L)/check-clock-gates-bad.log
 check-clock-gates-bad:
 	@if python3 tests/clock_gates/clock_gates.py $(LOCKMON_START)/9_final.v tests/cases/clock_gates_added.v \
-		> $(L)/check-clock-gates-bad.log 2>&1; then echo "clock-gate check passed an added gate"; exit 1; fi
-	@grep -q "clock gates: added lock_monitor_gate" $(L)/check-clock-gates-bad.log
+		> $(CLOCK_GATES_BAD_LOG) 2>&1; then echo "clock-gate check passed an added gate"; exit 1; fi
+	@grep -q "clock gates: added lock_monitor_gate" $(CLOCK_GATES_BAD_LOG)
 	@echo "clock-gate check rejects the added gate"

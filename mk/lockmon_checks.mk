@@ -4,12 +4,12 @@
 # Each check runs in a make of its own with B set to the ECO's folder, so that it writes under
 # $(L)/measure. BUILD_DIR stays that of release 1.0, so no check may depend on a flow stage in $(L),
 # whose rule would write into BUILD_DIR. The checks take the ECO's files as they are.
-LOCKMON_BASE ?= $(B)
+RELEASE_1_0_DIR := $(B)
 LOCKMON_MEASURE_DIR ?= $(L)/measure
 LOCKMON_SETTINGS = B=$(L) DESIGN_JSON=$(LOCKMON_JSON) MEASURE_DIR=$(LOCKMON_MEASURE_DIR) \
 	MEASURE_DATABASE=$(L)/9_final.odb MEASURE_PARASITICS=$(L)/9_final.slow.spef \
 	MEASURE_FAST_PARASITICS=$(L)/9_final.fast.spef SCAN_NETLIST=$(L)/9_final.v SCAN_CHAINS=$(L)/scan_chains.txt \
-	FLOORPLAN_SCAN_DATABASE=$(LOCKMON_BASE)/3_scan.odb FLOORPLAN_DATABASE=$(L)/9_final.odb
+	FLOORPLAN_SCAN_DATABASE=$(RELEASE_1_0_DIR)/3_scan.odb FLOORPLAN_DATABASE=$(L)/9_final.odb
 
 lockmon-checks: lockmon-src
 	@status=0; \

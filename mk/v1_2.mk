@@ -12,8 +12,7 @@ $(V12)/src/done: $(V12)/src.inputs
 	rm -rf $(V12)/src && mkdir -p $(V12)/src/eco/lockmon
 	cp -r rtl tb $(V12)/src/
 	cp eco/lockmon/lockmon_patch.sv $(V12)/src/eco/lockmon/
-	for patch in $(LOCKMON_PATCHES) $(V12_PATCHES); do \
-		if [ -s $$patch ]; then patch -s -p1 -d $(V12)/src < $$patch || exit 1; fi; done
+	for patch in $(LOCKMON_PATCHES) $(V12_PATCHES); do patch -s -p1 -d $(V12)/src < $$patch || exit 1; done
 	touch $@
 
 .PHONY: v1_2-src
