@@ -422,11 +422,12 @@ dict for {port net} $port_nets {
 }
 puts "v1_2: $joined new loads joined to the nearest copy of their input"
 
-# A changed register of release 1.1 that stands more than 150 um from its logic, as the register-file
-# bits that release 1.1 moved beside clock leaves do, moves beside its logic and takes a leaf of its own
-# below. Every other released cell stays where it is.
+# A changed register-file bit that stands more than 150 um from its logic, where release 1.1 moved it
+# beside a clock leaf with room, moves beside its logic and takes a leaf of its own below. Every other
+# released cell stays where it is.
 set far_reach [expr {150 * $dbu}]
 foreach register [dict values $kept_registers] {
+    if {![string match regs.* [$register getName]]} continue
     set points {}
     foreach pin {D Q} {
         set net [[$register findITerm $pin] getNet]
@@ -441,9 +442,8 @@ foreach register [dict values $kept_registers] {
     set away [distance [centre $register] $logic]
     if {$away <= $far_reach} continue
     set clock [$register findITerm CLK]
-    set branch [expr {[string match regs.* [$register getName]] ? "clk_free" : "clk_dp"}]
     $clock disconnect
-    lappend clock_loads [list $clock $branch]
+    lappend clock_loads [list $clock clk_free]
     $register setLocation {*}$logic
     $register setPlacementStatus PLACED
     dict set movable $register 1
@@ -512,7 +512,8 @@ foreach load $clock_loads {
     }
     if {$source eq "NULL"} { error "no leaf buffer of $branch with room on its input" }
     set clone [odb::dbInst_create $block [$source getMaster] "v1_2.clock_leaf_$leaf_clones"]
-    set leaf [odb::dbNet_create $block "v1_2.clock_leaf_$leaf_clones"]
+    # the net takes a suffix, since a net named as a cell reads back wrongly from a parasitics file
+    set leaf [odb::dbNet_create $block "v1_2.clock_leaf_${leaf_clones}_net"]
     $leaf setSigType CLOCK
     [$clone findITerm A] connect [[$source findITerm A] getNet]
     [$clone findITerm X] connect $leaf

@@ -21,7 +21,7 @@ close $file
 
 set touched [dict create]
 proc touch {name} {
-    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    set net [$::block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
 }
 set present [dict create]
