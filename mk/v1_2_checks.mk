@@ -15,7 +15,7 @@ check-clock-gates-v1_2: $(V12)/9_final.odb
 v1_2-checks: v1_2-src
 	@status=0; \
 	$(MAKE) --no-print-directory -k CLOCK_GATES_BAD_LOG=$(V12)/check-clock-gates-bad.log check-clock-gates-v1_2 \
-		check-clock-gates-bad || status=1; \
+		check-clock-gates-bad v1_2-bench-1_0 v1_2-bench-1_0-bad || status=1; \
 	$(MAKE) --no-print-directory -k $(V12_SETTINGS) check-floorplan-eco check-floorplan-bad \
 		$(OWN_CHECKS) $(OWN_CHECKS_BAD) kit-timing || status=1; \
 	exit $$status
