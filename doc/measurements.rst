@@ -123,20 +123,48 @@ against its model as it does on the RTL, and the window's state must hold to
 its end: the run keeps running through the full-load window, and the gate
 stays closed through the idle one. Every run must end in ``BENCH PASS``.
 
-Verilator counts the rising and falling transitions of every wire and port of
-the block (toggle coverage, kept off the cells, the macros and the bench).
-The counts are zeroed when the window opens and written when it closes, and
-each net's transitions over the window give the activity of all the pins on
-it. The simulation has no delays, so glitches are not counted, as at
-sign-off. The counts carry no high time, so every pin takes a duty of 0.5,
-which moves only the state-dependent leakage and internal power. At least
-99% of the standard-cell pins must be annotated. On r27 all 109,024 nets were
-counted, which annotates 99.72% of the 333,428 standard-cell pins. OpenSTA
-keeps its own activity on the rest. The 510 pins on the clock roots ahead of
-every gate take the clock's activity, which equals their counts. The other 430
+Verilator dumps every wire and port of the block to a VCD file over the
+window, and the cells, the macros and the bench are kept out of the dump. The
+dump is opened when the window opens and closed when it ends. Each net's
+transitions and its time at 1 over the window give the activity and the duty
+of all the pins on it. The simulation has no delays, so glitches are not
+counted, as at sign-off. At least 99% of the standard-cell pins must be
+annotated. On r27 all 109,024 nets were found in the dump, which annotates
+99.72% of the 333,428 standard-cell pins. OpenSTA keeps its own activity on
+the rest. The 510 pins on the clock roots ahead of every gate take the
+clock's activity, which equals their transitions in the dump. The other 430
 pins, on 311 nets, 192 of them the read data of the six SRAM macros, are left
-without activity. In the full-load window 279 of those nets did not switch,
-and the other 32 switched at most 32 times.
+without activity. In the full-load window of the toggle counts 279 of those
+nets did not switch, and the other 32 switched at most 32 times.
+
+The bench is verilated at ``-O0`` with module inlining turned back on
+(``-finline``). At its default optimization Verilator 5.046 stops tracing this
+netlist with an internal error in ``V3Localize`` ("AstVarRef not under
+function"), and ``-O0 -finline -fgate`` ends in "Verilator internal fault,
+sorry" (exit 139) a minute into verilation. With ``-O0`` alone the model
+verilates into 650 C++ files, but its precompiled header, built from 21 MB of
+class declarations, had not compiled after 11 minutes. The C++ is compiled in
+eight groups (``IDLE_POWER_GROUPS``), because a single group took 7.7 GB in
+one compiler process. With eight, the largest process of the whole check is
+Verilator itself at 3.3 GB, and no compiler process exceeded 3.0 GB. The block
+is selected for tracing by scope, because tracing switched off for the bench's
+files also leaves out the block that the bench instantiates. The check's run
+time on one core (``IDLE_POWER_JOBS=1``, ``IDLE_POWER_THREADS=1``), in
+seconds:
+
+=============================== ========== ============ ========================
+step                            r27        release 1.1  note
+=============================== ========== ============ ========================
+bench build                     732        830
+full-load run, 263.3 us         654        547          165 MB dump
+idle run, 157.4 us              353        422          10 MB dump
+dumps read, power computed      142        132
+whole check                     1,883      1,933
+=============================== ========== ============ ========================
+
+The runs simulate 0.37 to 0.48 us a second, against 24 to 30 us a second for
+the toggle counts that the dump replaced, and reading the full-load dump takes
+38 s.
 
 Power is computed by OpenSTA at the typical corner on sign-off's Liberty for
 power (the flow scripts' copy of the kit's views, revision 0.1.3), with the
@@ -144,27 +172,73 @@ nominal extraction, which is the slow corner's SPEF with its capacitance scale
 of 1.12 taken out. The six SRAM macros are left out, because the limit
 concerns the logic that the root gate stops. The capture macros sit on the
 ungated branch and the reference macros' write ports on tx_clk, and both keep
-their clocks while idle. Their pins now take the counted activity too, which
-raises their figure at full load from 2.379 mW (propagated, same corner) to
-12.965 mW.
+their clocks while idle. The macros' internal power depends on the state of
+their enables (``A_MEN``, ``A_WEN``, ``A_REN`` and the B port's). With a duty
+of 0.5 on every enable they read 12.965 mW at full load. The dump shows the
+capture macros disabled through the full-load window and one reference macro
+writing for an eighth of it and reading for 3%, which gives 0.106 mW.
 
-======================== ============= ============
-r27, typical corner      full load     idle
-======================== ============= ============
-sequential               36.357 mW     3.119 mW
-combinational            22.522 mW     0.393 mW
-clock                    36.096 mW     4.810 mW
-standard cells           94.975 mW     8.323 mW
-SRAM macros, left out    12.965 mW     5.380 mW
-======================== ============= ============
+Power with each net's own duty from the dump, against the former duty of 0.5
+on the same transitions (toggle counts), in mW:
 
-Idle power is 8.76% of full load on r27, against the 15% limit. The same
-counts at the slow corner (kit revision 0.1.4, slow extraction) give 76.993
-and 6.703 mW, or 8.71%, so the ratio barely depends on the corner. In the
-failing case the counts hold the block under another instance name, no net is
-found, and the check stops on the annotation. ``make check-idle-power
-B=build/bluestem_pcc_lockmon DESIGN_JSON=eco/lockmon/design.json`` measures
-the lock-monitor ECO database with its patched bench.
+======================== =========== =========== =========== ===========
+r27, typical corner      dumped duty dumped duty duty 0.5    duty 0.5
+                         full load   idle        full load   idle
+======================== =========== =========== =========== ===========
+sequential               38.297      3.865       36.357      3.119
+combinational            22.517      0.392       22.522      0.393
+clock                    36.096      4.810       36.096      4.810
+standard cells           96.910      9.068       94.975      8.323
+SRAM macros, left out    0.106       0.037       12.965      5.380
+idle against full load               9.36%                   8.76%
+======================== =========== =========== =========== ===========
+
+======================== =========== =========== =========== ===========
+release 1.1 (lockmon-4), dumped duty dumped duty duty 0.5    duty 0.5
+typical corner           full load   idle        full load   idle
+======================== =========== =========== =========== ===========
+sequential               38.701      3.997       36.730      3.225
+combinational            22.823      0.393       22.837      0.394
+clock                    36.420      4.964       36.420      4.964
+standard cells           97.944      9.354       95.987      8.583
+SRAM macros, left out    0.106       0.037       12.965      5.380
+idle against full load               9.55%                   8.94%
+======================== =========== =========== =========== ===========
+
+Idle power is 9.36% of full load on r27 and 9.55% on release 1.1, against the
+15% limit, where a duty of 0.5 gave 8.76% and 8.94%. The duty moves the
+sequential power alone, by 1.940 and 1.971 mW at full load and by 0.746 and
+0.772 mW idle, while the combinational and clock power stay within 0.014 mW.
+The full-load dumps hold 32,017,911 and 32,208,024 transitions, 14,455 and
+14,457 (0.05%) fewer than the toggle counts over the same windows, and the
+idle dumps exactly as many as the counts (1,374,383 and 1,385,827). The dump
+takes the state at the window's start after the changes at that instant and
+leaves out the changes at its end. Whether that accounts for the whole
+difference was not traced. The slow corner was not run with the dump. With a
+duty of 0.5 it gave 76.993 and 6.703 mW on r27, or 8.71%, so the ratio barely
+depends on the corner. In the failing case the dump holds the block under
+another instance name, no net is found, and the check stops on the annotation.
+``make check-idle-power B=build/bluestem_pcc_lockmon
+DESIGN_JSON=eco/lockmon/design.json`` measures the lock-monitor ECO database
+with its patched bench.
+
+Icarus Verilog 13 cannot run this bench. It stops on the reference model and
+the bench with "sorry: Unpacked structs not supported", "sorry: Overriding
+the default variable lifetime is not yet supported" and a syntax error at the
+power window's ``bind``. With those rewritten in a copy, it stops on "sorry:
+Queues inside classes are not yet supported" and "sorry: Reference ports not
+supported yet", so it was taken no further. The netlist alone elaborates in
+15 s. Driven by free-running clocks, with the root gate forced open and a
+fifth of the full-load window's transitions, it simulated about 1 us a second.
+
+The dumped figures come from ``make check-idle-power`` with
+``IDLE_POWER_JOBS=1`` and ``IDLE_POWER_THREADS=1``, on r27's final files and
+on release 1.1's with its patched bench, each measured from a build folder of
+its own given as ``B``, with the database's files given by
+``IDLE_POWER_NETLIST``, ``IDLE_POWER_DATABASE`` and ``IDLE_POWER_PARASITICS``.
+Both passed, and ``make check-idle-power-bad`` failed as it must on r27's
+database, on 0.00% annotated. The figures with a duty of 0.5 are those of the
+toggle-count check that the dump replaced, on the same two databases.
 
 The ratio was 2.33% on r27 (r25: 2.27%, r24: 2.32%) while the activity came
 from the RTL simulation's dump: each flip-flop took the activity of the
@@ -174,7 +248,8 @@ counts a transition at a gate's output for each transition at an input, as a
 circuit with delays would, and on the adder and multiplier trees of the
 datapath that gives several times the transitions of a simulation without
 delays. The full-load figure read 228.251 mW, 2.6 times sign-off's 88.19 mW.
-The runs below take that gap apart. All are on r27, standard cells only:
+The runs below take that gap apart. All are on r27, standard cells only, and
+the netlist runs take a duty of 0.5 unless dumped:
 
 ========================================= ========== ============= =========== ==========
 activity, corner                          sequential combinational clock       standard
@@ -185,6 +260,7 @@ the same, slow (0.1.3)                    77.849     114.032       29.117      2
 the same, typical (0.1.3)                 87.922     141.362       36.668      265.950
 netlist flip-flops, propagated, typical   70.978     132.642       20.780      224.399
 netlist, every net, ``nominal`` window    36.357     22.522        36.096      94.975
+the same, dumped duty                     38.297     22.517        36.096      96.910
 netlist, every net, ``workload`` window   39.349     26.115        37.711      103.176
 netlist, every net, whole ``workload``    32.855     21.267        32.098      86.219
 sign-off, whole ``workload``              34.715     21.266        32.100      88.081
@@ -201,8 +277,10 @@ duty of 0.5 and that run's clock figure is low. With every net counted, the
 and over its whole run, which includes the bring-up before the first
 decision, 16% less than over its 16 us window. The whole ``workload`` run
 then matches sign-off's combinational and clock power to 0.01% and reads
-1.86 mW (5.4%) less sequential power. That difference was not traced, and the
-duty of 0.5 is its likely cause.
+1.86 mW (5.4%) less sequential power. In the ``nominal`` window the dumped
+duty raises the sequential power by 1.94 mW, close to that difference, but
+the whole ``workload`` run was not dumped, so the difference is not shown to
+be closed.
 
 Standard-cell Liberty revisions
 -------------------------------

@@ -6,6 +6,7 @@ OWN_CHECKS_BAD += check-idle-power-bad
 IDLE_POWER_DIR = $(B)/idle_power
 IDLE_POWER_THREADS ?= 3
 IDLE_POWER_JOBS ?= 4
+IDLE_POWER_GROUPS ?= 8
 IDLE_POWER_NETLIST ?= $(B)/9_final.v
 IDLE_POWER_DATABASE ?= $(B)/9_final.odb
 IDLE_POWER_PARASITICS ?= $(B)/9_final.slow.spef
@@ -28,41 +29,42 @@ $(IDLE_POWER_DIR)/cells.v: tests/scan/clock_gate.v mk/idle_power.mk
 	cat tests/scan/clock_gate.v >> $@.new
 	mv $@.new $@
 
-# Toggle counts of the block's own wires stand in for a dump, because Verilator 5.046 stops with an
-# internal error in V3Localize when it traces this netlist under the bench. The configuration file
-# keeps the counts off the cells, the macros and the bench. The code that registers the counts is
-# compiled unoptimized, since at -O1 one of its files alone took over 20 minutes on r27.
+# Every wire and port of the block is dumped over the window, which gives each net its own high time.
+# The configuration file keeps the bench out of the dump by scope, because a rule on the bench's files
+# would take the block along. Only module inlining is turned back on after -O0, since Verilator 5.046
+# stops in V3Localize when it traces this netlist at the default level and faults with -fgate added,
+# and without inlining the model's headers had not compiled after 11 minutes. The C++ is grouped in
+# eight files whatever the job count, because with -j 1 one file took 7.7 GB to compile.
 $(IDLE_POWER_BENCH): tests/idle_power/bench.vlt $(IDLE_POWER_DIR)/cells.v $(IDLE_POWER_SRAM_MODELS) \
 		$(IDLE_POWER_NETLIST) $(IDLE_POWER_BENCH_FILES) tests/idle_power/power_window.sv
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
-	verilator --binary --timing --coverage-toggle --coverage-underscore -j $(IDLE_POWER_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-		-Wno-PINMISSING -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" --timescale 1ns/1ps -DPOWER_WINDOW_NETLIST \
-		-DPOWER_WINDOW_COVERAGE --top-module bluestem_pcc_tb -Mdir $(dir $@) -o bench $^ > $(dir $@)build.log 2>&1 \
+	verilator --binary --timing --trace --trace-underscore -O0 -finline -j $(IDLE_POWER_JOBS) \
+		--output-groups $(IDLE_POWER_GROUPS) -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-PINMISSING -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --timescale 1ns/1ps -DPOWER_WINDOW_NETLIST \
+		--top-module bluestem_pcc_tb -Mdir $(dir $@) -o bench $^ > $(dir $@)build.log 2>&1 \
 		|| (tail -20 $(dir $@)build.log; exit 1)
 
-# each window's counts, and the rest of the run's, which are not used
 idle_power_run = $(IDLE_POWER_BENCH) +test=$(1) +seed=$(2) +period_ns=8.51 +power_window=$(3) \
-	+power_dump=$(IDLE_POWER_DIR)/$(3).dat +verilator+coverage+file+$(IDLE_POWER_DIR)/$(3).rest.dat \
-	> $(IDLE_POWER_DIR)/$(3).log 2>&1
+	+power_dump=$(IDLE_POWER_DIR)/$(3).vcd > $(IDLE_POWER_DIR)/$(3).log 2>&1
 
 check-idle-power: $(IDLE_POWER_BENCH)
 	-$(call idle_power_run,nominal,2,load)
 	-$(call idle_power_run,idle,4,idle)
 	@$(IDLE_POWER_ENV) MEASURE_WORK=$(IDLE_POWER_DIR)/work \
-		MEASURE_LOG_LOAD=$(IDLE_POWER_DIR)/load.log MEASURE_COUNTS_LOAD=$(IDLE_POWER_DIR)/load.dat \
-		MEASURE_LOG_IDLE=$(IDLE_POWER_DIR)/idle.log MEASURE_COUNTS_IDLE=$(IDLE_POWER_DIR)/idle.dat \
+		MEASURE_LOG_LOAD=$(IDLE_POWER_DIR)/load.log MEASURE_DUMP_LOAD=$(IDLE_POWER_DIR)/load.vcd \
+		MEASURE_LOG_IDLE=$(IDLE_POWER_DIR)/idle.log MEASURE_DUMP_IDLE=$(IDLE_POWER_DIR)/idle.vcd \
 		$(IDLE_POWER_OPENROAD) tests/idle_power/idle_power.tcl > $(IDLE_POWER_DIR)/check.log 2>&1; \
 		status=$$?; grep -v -e '^\[INFO' -e 'STA-1010' $(IDLE_POWER_DIR)/check.log; exit $$status
 
-# counts of the block under another instance name annotate nothing, and must fail
+# a dump of the block under another instance name annotates nothing, and must fail
 IDLE_POWER_BAD = tests/cases/idle_power_other_scope
 check-idle-power-bad:
 	@mkdir -p $(IDLE_POWER_DIR)
 	@if $(IDLE_POWER_ENV) MEASURE_WORK=$(IDLE_POWER_DIR)/bad \
-		MEASURE_LOG_LOAD=$(IDLE_POWER_BAD).log MEASURE_COUNTS_LOAD=$(IDLE_POWER_BAD).dat \
-		MEASURE_LOG_IDLE=$(IDLE_POWER_BAD).log MEASURE_COUNTS_IDLE=$(IDLE_POWER_BAD).dat \
+		MEASURE_LOG_LOAD=$(IDLE_POWER_BAD).log MEASURE_DUMP_LOAD=$(IDLE_POWER_BAD).vcd \
+		MEASURE_LOG_IDLE=$(IDLE_POWER_BAD).log MEASURE_DUMP_IDLE=$(IDLE_POWER_BAD).vcd \
 		$(IDLE_POWER_OPENROAD) tests/idle_power/idle_power.tcl > $(IDLE_POWER_DIR)/bad.log 2>&1; then \
-		echo "idle power check passed counts with no net of the block in them"; exit 1; fi
+		echo "idle power check passed a dump with no net of the block in it"; exit 1; fi
 	@grep -e '^activity:' -e 'annotated' -e 'idle power: FAIL' $(IDLE_POWER_DIR)/bad.log
 	@grep -q 'FAIL load: only 0.00% of the standard-cell pins annotated' $(IDLE_POWER_DIR)/bad.log
-	@echo "idle power check rejects the unannotated counts"
+	@echo "idle power check rejects the unannotated dump"

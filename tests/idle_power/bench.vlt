@@ -1,6 +1,6 @@
 `verilator_config
-coverage_off -file "*tb/*"
-coverage_off -file "*_pkg.sv"
-coverage_off -file "*power_window.sv"
-coverage_off -file "*cells.v"
-coverage_off -file "*sg13g2_sram*"
+tracing_off -scope "bluestem_pcc_tb"
+tracing_off -scope "bluestem_pcc_tb.*"
+tracing_on -scope "bluestem_pcc_tb.dut*"
+tracing_off -file "*cells.v"
+tracing_off -file "*sg13g2_sram*"

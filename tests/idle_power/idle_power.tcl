@@ -9,7 +9,7 @@ proc fail {message} {
     exit 1
 }
 
-# each run's window, its counts and its verdict, from the log of the simulation of the final netlist
+# each run's window, its dump and its verdict, from the log of the simulation of the final netlist
 proc bench_window {log window} {
     if {![file exists $log]} { fail "no bench log $log" }
     set file [open $log]
@@ -21,7 +21,7 @@ proc bench_window {log window} {
     foreach problem {broken "cut short" "never opened"} {
         if {[string first "POWER_WINDOW $problem" $text] >= 0} { fail "$log: window $problem" }
     }
-    if {![regexp "POWER_WINDOW counts written at $end ns" $text]} { fail "$log: no counts written at $end ns" }
+    if {![regexp "POWER_WINDOW dump closed at $end ns" $text]} { fail "$log: no dump closed at $end ns" }
     if {![regexp -line {^BENCH PASS$} $text] || [regexp {BENCH FAIL|%Error|Assertion failed} $text]} {
         fail "$log: the bench run did not pass"
     }
@@ -101,27 +101,31 @@ set macro_count [llength [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 set power [dict create]
 foreach window {load idle} {
     lassign [dict get $windows $window] start end
-    set counts $::env(MEASURE_COUNTS_[string toupper $window])
-    if {[catch {exec python3 tests/idle_power/activity.py --counts $counts --scope $::env(MEASURE_SCOPE) \
-            --targets $work/targets --out $work/$window.transitions} result]} {
+    set dump $::env(MEASURE_DUMP_[string toupper $window])
+    if {[catch {exec python3 tests/idle_power/activity.py --vcd $dump --scope $::env(MEASURE_SCOPE) \
+            --start $start --end $end --targets $work/targets --out $work/$window.activity} result]} {
         fail "$window: $result"
     }
     puts $result
 
-    # Each net's transitions over the window, on all its pins. The counts carry no high time, so
-    # every duty is 0.5, which moves only the state-dependent leakage and internal power.
-    set file [open $work/$window.transitions]
-    set transitions [dict create]
+    # each net's transitions and high time over the window, on all its pins
+    set file [open $work/$window.activity]
+    set activity [dict create]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^(\S+) (\d+)$} $line -> name count]} { dict set transitions $name $count }
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) (\d+) ([.0-9]+)$} $line -> name count duty]} {
+            fail "$work/$window.activity: line not understood: $line"
+        }
+        dict set activity $name [list $count $duty]
     }
     close $file
     set seconds [expr {($end - $start) * 1e-9}]
     dict for {name pins} $net_pins {
-        if {[dict exists $transitions $name]} {
-            set density [expr {[dict get $transitions $name] / $seconds}]
-            foreach pin $pins { sta::set_power_pin_activity $pin $density 0.5 }
-            foreach port [dict get $net_inputs $name] { sta::set_power_input_port_activity $port $density 0.5 }
+        if {[dict exists $activity $name]} {
+            lassign [dict get $activity $name] count duty
+            set density [expr {$count / $seconds}]
+            foreach pin $pins { sta::set_power_pin_activity $pin $density $duty }
+            foreach port [dict get $net_inputs $name] { sta::set_power_input_port_activity $port $density $duty }
         } else {
             foreach pin $pins { sta::unset_power_pin_activity $pin }
         }

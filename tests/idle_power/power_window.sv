@@ -17,23 +17,18 @@ module power_window;
   wire gate_enable = bluestem_pcc_tb.dut.gate_enable;
 `endif
 
-  // The dump runs on to the end of the bench run, and its reader stops at the printed end time.
-  // A netlist built with toggle coverage counts from the window's start instead, and writes
-  // its counts to the dump's path when the window ends.
   task automatic open_window();
     start_ns = $realtime;
     $display("POWER_WINDOW %s start_ns %0.3f end_ns %0.3f", window, start_ns, start_ns + window_ns);
     opened = 1;
-`ifdef POWER_WINDOW_COVERAGE
-    $c("Verilated::threadContextp()->coveragep()->forcePerInstance(true);");
-    $c("Verilated::threadContextp()->coveragep()->zero();");
-    #(window_ns);
-    $c("Verilated::threadContextp()->coveragep()->write(", dump_path, ");");
-    $display("POWER_WINDOW counts written at %0.3f ns", $realtime);
-`else
     $dumpfile(dump_path);
     $dumpvars(0, bluestem_pcc_tb.dut);
-`endif
+    #(window_ns);
+
+    // The dump is closed through the model, because $dumpoff does nothing in Verilator 5.046 and
+    // the rest of the run must stay out of the file. Changes at the end time itself are not written.
+    $c("vlSymsp->_traceDumpClose();");
+    $display("POWER_WINDOW dump closed at %0.3f ns", $realtime);
   endtask
 
   initial begin
