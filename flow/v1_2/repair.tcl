@@ -69,14 +69,33 @@ proc hold_origins {label} {
 # corner, which this session does not time.
 set v1_2_setup_margin 0.05
 
-# electrical repair of the new nets, setup by sizing, then by buffering, then hold with scan_en free so
-# that shift paths get it too
+# Setup by sizing first. Repair estimates each resized cell's nets again from placement, which read up to
+# 0.15 ns faster than their routing on the equalizer's sums, so every pass is judged on the extraction read
+# again: the wires are unchanged by sizing, and every net is in it.
+proc read_extraction {} {
+    foreach corner {slow fast} { read_spef -corner $corner $::input.$corner.spef }
+}
+proc setup_slack {} {
+    set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    return [sta::time_sta_ui [$worst slack]]
+}
+set last_slack -Inf
+for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing -setup -setup_margin $v1_2_setup_margin -max_iterations $setup_repair_iterations -skip_buffering \
+        -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_vt_swap
+    hold_origins "sizing pass $pass"
+    read_extraction
+    set slack [setup_slack]
+    puts [format "v1_2: sizing pass %d, setup %.3f ns on the extraction" $pass $slack]
+    if {$slack >= $v1_2_setup_margin || ($pass > 1 && $slack <= $last_slack)} break
+    set last_slack $slack
+}
+report_corner_slack "v1_2, sized" $output.sized.timing
+report_clock_paths clk_core 10 $output.sized.paths
+
+# then electrical repair of the new nets, buffering, and hold with scan_en free so that shift paths get it too
 repair_design -max_wire_length $repair_max_wire_length -cap_margin $repair_cap_margin
 hold_origins "design repair"
-repair_timing -setup -setup_margin $v1_2_setup_margin -max_iterations $setup_repair_iterations -skip_buffering \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_vt_swap
-hold_origins "sizing"
-report_corner_slack "v1_2, sized" $output.sized.timing
 repair_timing -setup -setup_margin $v1_2_setup_margin -max_iterations $setup_repair_iterations \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_vt_swap
 hold_origins "buffering"
