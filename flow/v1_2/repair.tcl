@@ -21,6 +21,15 @@ foreach {layer adjustment} $layer_adjustments {
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $input.$corner.spef }
+
+# A cell made and removed before any repair. Sizing as the first edit of a session stopped with a
+# segmentation fault in the global router's callback on the swapped cell (grt::GlobalRouter::addDirtyNet),
+# and ran once electrical repair had added cells before it.
+set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] v1_2_probe]
+set probe_net [odb::dbNet_create $block v1_2_probe]
+[$probe findITerm A] connect $probe_net
+odb::dbInst_destroy $probe
+odb::dbNet_destroy $probe_net
 report_corner_slack "v1_2, extracted" $output.before.timing
 report_clock_paths clk_core 10 $output.before.paths
 
