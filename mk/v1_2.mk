@@ -60,12 +60,21 @@ $(V12)/9_eco_route.slow.spef $(V12)/9_eco_route.fast.spef &: flow/extract.tcl $(
 	DATABASE=$(V12)/9_eco_route.odb SPEF=$(V12)/9_eco_route $(OPENROAD) flow/extract.tcl > $(V12)/9_eco_route.extract.log 2>&1 \
 		|| (tail -20 $(V12)/9_eco_route.extract.log; exit 1)
 
-$(V12)/9_eco_repair.inputs: flow/v1_2/repair.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) $(V12)/9_eco_route.odb \
-		$(V12)/9_eco_route.slow.spef $(V12)/9_eco_route.fast.spef FORCE
+$(V12)/9_eco_size.inputs: flow/v1_2/size.tcl flow/v1_2/repair_common.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) \
+		$(V12)/9_eco_route.odb $(V12)/9_eco_route.slow.spef $(V12)/9_eco_route.fast.spef FORCE
+	$(stamp)
+$(V12)/9_eco_size.odb: $(V12)/9_eco_size.inputs
+	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco_route EXTRACTION=$(V12)/9_eco_route OUTPUT=$(V12)/9_eco_size \
+		RELEASED_STATE=$(V12)/9_eco_patch.start $(OPENROAD) flow/v1_2/size.tcl > $(V12)/9_eco_size.log 2>&1 \
+		|| (tail -20 $(V12)/9_eco_size.log; exit 1)
+
+$(V12)/9_eco_repair.inputs: flow/v1_2/repair.tcl flow/v1_2/repair_common.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) \
+		$(V12)/9_eco_size.odb FORCE
 	$(stamp)
 $(V12)/9_eco_repair.odb: $(V12)/9_eco_repair.inputs
-	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco_route OUTPUT=$(V12)/9_eco_repair RELEASED_STATE=$(V12)/9_eco_patch.start \
-		$(OPENROAD) flow/v1_2/repair.tcl > $(V12)/9_eco_repair.log 2>&1 || (tail -20 $(V12)/9_eco_repair.log; exit 1)
+	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco_size EXTRACTION=$(V12)/9_eco_route OUTPUT=$(V12)/9_eco_repair \
+		RELEASED_STATE=$(V12)/9_eco_patch.start $(OPENROAD) flow/v1_2/repair.tcl > $(V12)/9_eco_repair.log 2>&1 \
+		|| (tail -20 $(V12)/9_eco_repair.log; exit 1)
 
 $(V12)/9_eco.inputs: flow/v1_2/eco_route.tcl $(CONFIG) $(V12)/9_eco_repair.odb FORCE
 	$(stamp)
