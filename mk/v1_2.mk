@@ -82,15 +82,43 @@ $(V12)/9_eco.odb: $(V12)/9_eco.inputs
 	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco_repair OUTPUT=$(V12)/9_eco ROUTED_STATE=$(V12)/9_eco_route.state \
 		$(OPENROAD) flow/v1_2/eco_route.tcl > $(V12)/9_eco.log 2>&1 || (tail -20 $(V12)/9_eco.log; exit 1)
 
+# a second round on the first round's routing and its extraction
+$(V12)/9_eco.slow.spef $(V12)/9_eco.fast.spef &: flow/extract.tcl $(CONFIG) $(V12)/9_eco.odb
+	DATABASE=$(V12)/9_eco.odb SPEF=$(V12)/9_eco $(OPENROAD) flow/extract.tcl > $(V12)/9_eco.extract.log 2>&1 \
+		|| (tail -20 $(V12)/9_eco.extract.log; exit 1)
+
+$(V12)/9_eco2_size.inputs: flow/v1_2/size.tcl flow/v1_2/repair_common.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) \
+		$(V12)/9_eco.odb $(V12)/9_eco.slow.spef $(V12)/9_eco.fast.spef FORCE
+	$(stamp)
+$(V12)/9_eco2_size.odb: $(V12)/9_eco2_size.inputs
+	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco EXTRACTION=$(V12)/9_eco OUTPUT=$(V12)/9_eco2_size \
+		RELEASED_STATE=$(V12)/9_eco_patch.start $(OPENROAD) flow/v1_2/size.tcl > $(V12)/9_eco2_size.log 2>&1 \
+		|| (tail -20 $(V12)/9_eco2_size.log; exit 1)
+
+$(V12)/9_eco2_repair.inputs: flow/v1_2/repair.tcl flow/v1_2/repair_common.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) \
+		$(V12)/9_eco2_size.odb FORCE
+	$(stamp)
+$(V12)/9_eco2_repair.odb: $(V12)/9_eco2_repair.inputs
+	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco2_size EXTRACTION=$(V12)/9_eco OUTPUT=$(V12)/9_eco2_repair \
+		RELEASED_STATE=$(V12)/9_eco_patch.start $(OPENROAD) flow/v1_2/repair.tcl > $(V12)/9_eco2_repair.log 2>&1 \
+		|| (tail -20 $(V12)/9_eco2_repair.log; exit 1)
+
+$(V12)/9_eco2.inputs: flow/v1_2/eco_route.tcl $(CONFIG) $(V12)/9_eco2_repair.odb FORCE
+	$(stamp)
+$(V12)/9_eco2.odb: $(V12)/9_eco2.inputs
+	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco2_repair OUTPUT=$(V12)/9_eco2 ROUTED_STATE=$(V12)/9_eco.state \
+		$(OPENROAD) flow/v1_2/eco_route.tcl > $(V12)/9_eco2.log 2>&1 || (tail -20 $(V12)/9_eco2.log; exit 1)
+
 .PHONY: v1_2-patch v1_2-eco
 v1_2-patch: $(V12)/9_eco_patch.odb
-v1_2-eco: $(V12)/9_eco.odb
+v1_2-eco: $(V12)/9_eco2.odb
 
 # final database, DEF and netlist, as for release 1.1
-$(V12)/9_final.inputs: flow/lockmon/final.tcl $(CONFIG) $(V12)/9_eco.odb FORCE
+$(V12)/9_final.inputs: flow/v1_2/final.tcl $(CONFIG) $(V12)/9_eco2.odb FORCE
 	$(stamp)
 $(V12)/9_final.odb: $(V12)/9_final.inputs
-	BUILD_DIR=$(V12) $(OPENROAD) flow/lockmon/final.tcl > $(V12)/9_final.log 2>&1 || (tail -20 $(V12)/9_final.log; exit 1)
+	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco2 $(OPENROAD) flow/v1_2/final.tcl > $(V12)/9_final.log 2>&1 \
+		|| (tail -20 $(V12)/9_final.log; exit 1)
 $(V12)/9_final.v $(V12)/9_final.def: $(V12)/9_final.odb ;
 
 $(V12)/9_final.slow.spef $(V12)/9_final.fast.spef &: flow/extract.tcl $(CONFIG) $(V12)/9_final.odb

@@ -116,11 +116,11 @@ max = 400
 figure = "cells_moved"
 max = 1
 
-# 441 nets of the patch and the repair's nets, with release 1.1's measured share of untouched neighbours
-# that the router moves (3,102 counted for 2,374 routed)
+# 511 nets of the patch, up to 722 of each of the two repair rounds, and release 1.1's measured share of
+# untouched neighbours that the router moves (3,102 counted for 2,374 routed)
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3000
 
 # committed hand-off views of release 1.2 against the ones that make builds from the ECO database
 [[rebuilt]]
