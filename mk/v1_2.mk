@@ -117,7 +117,7 @@ v1_2-eco: $(V12)/9_eco2.odb
 $(V12)/9_final.inputs: flow/v1_2/final.tcl $(CONFIG) $(V12)/9_eco2.odb FORCE
 	$(stamp)
 $(V12)/9_final.odb: $(V12)/9_final.inputs
-	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco2 $(OPENROAD) flow/v1_2/final.tcl > $(V12)/9_final.log 2>&1 \
+	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco2 RELEASED_STATE=$(V12)/9_eco_patch.start $(OPENROAD) flow/v1_2/final.tcl > $(V12)/9_final.log 2>&1 \
 		|| (tail -20 $(V12)/9_final.log; exit 1)
 $(V12)/9_final.v $(V12)/9_final.def: $(V12)/9_final.odb ;
 

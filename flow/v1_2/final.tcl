@@ -26,6 +26,29 @@ foreach inst [$block getInsts] {
 }
 if {[llength $floating]} { error "[llength $floating] supply pins unconnected, first [lindex $floating 0]" }
 
+# the ECO's changes against release 1.1, fill aside
+set start [dict create]
+set file [open $::env(RELEASED_STATE) r]
+while {[gets $file line] >= 0} {
+    if {[lindex $line 2] ni $fill_cells} { dict set start [lindex $line 0] [lrange $line 1 2] }
+}
+close $file
+set added 0
+set resized 0
+set moved 0
+set present [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} continue
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $start $name]} { incr added; continue }
+    lassign [dict get $start $name] location master
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {$location ne [$inst getLocation]} { incr moved }
+}
+set removed [expr {[dict size $start] - ([dict size $present] - $added)}]
+puts "v1_2: against release 1.1, $added cells added, $removed removed, $resized resized, $moved moved"
+
 write_db $build_dir/9_final.odb
 write_def $build_dir/9_final.def
 write_verilog -remove_cells $fill_cells $build_dir/9_final.v
