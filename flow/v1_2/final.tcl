@@ -12,7 +12,7 @@ foreach net [$block getNets] {
         incr renamed
     }
 }
-puts "lockmon: $renamed nets renamed apart from their cells"
+puts "v1_2: $renamed nets renamed apart from their cells"
 
 # every supply pin on its net, fill included
 global_connect
