@@ -223,12 +223,15 @@ include $(sort $(wildcard mk/*.mk))
 # The whole sign-off from a clean checkout: release 1.0 to GDS and its views, the lock monitor ECO on it
 # (release 1.1) and release 1.2's ECO on that, each with its views; the command on the three
 # configurations side by side, then the own checks on the three databases side by side. Every part runs
-# even after a failure, and any failure fails the target.
+# even after a failure, and any failure fails the target. Three sign-off runs at the machine's full
+# width took more than its 47 GB, and the kernel stopped two of them, so each runs on five cores.
+SIGNOFF_CORES ?= 5
 signoff: gds views lockmon v1_2
 	@status=0; \
-	signoff run signoff/bluestem_pcc.toml --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
-	signoff run signoff/bluestem_pcc_lockmon.toml --out build/signoff-lockmon > build/signoff-lockmon.log 2>&1 & lockmon=$$!; \
-	signoff run signoff/bluestem_pcc_v1_2.toml --out build/signoff-v1_2 > build/signoff-v1_2.log 2>&1 & v1_2=$$!; \
+	signoff run signoff/bluestem_pcc.toml -j $(SIGNOFF_CORES) --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/bluestem_pcc_lockmon.toml -j $(SIGNOFF_CORES) --out build/signoff-lockmon \
+		> build/signoff-lockmon.log 2>&1 & lockmon=$$!; \
+	signoff run signoff/bluestem_pcc_v1_2.toml -j $(SIGNOFF_CORES) --out build/signoff-v1_2 > build/signoff-v1_2.log 2>&1 & v1_2=$$!; \
 	wait $$release || status=1; wait $$lockmon || status=1; wait $$v1_2 || status=1; \
 	tail -3 build/signoff.log build/signoff-lockmon.log build/signoff-v1_2.log; \
 	$(MAKE) -k check-floorplan check-floorplan-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) > build/checks.log 2>&1 & release=$$!; \

@@ -119,7 +119,6 @@ $(V12)/9_final.inputs: flow/v1_2/final.tcl $(CONFIG) $(V12)/9_eco2.odb FORCE
 $(V12)/9_final.odb: $(V12)/9_final.inputs
 	BUILD_DIR=$(V12) INPUT=$(V12)/9_eco2 RELEASED_STATE=$(V12)/9_eco_patch.start $(OPENROAD) flow/v1_2/final.tcl > $(V12)/9_final.log 2>&1 \
 		|| (tail -20 $(V12)/9_final.log; exit 1)
-$(V12)/9_final.v $(V12)/9_final.def: $(V12)/9_final.odb ;
 
 $(V12)/9_final.slow.spef $(V12)/9_final.fast.spef &: flow/extract.tcl $(CONFIG) $(V12)/9_final.odb
 	DATABASE=$(V12)/9_final.odb SPEF=$(V12)/9_final $(OPENROAD) flow/extract.tcl > $(V12)/9_final.extract.log 2>&1 \
