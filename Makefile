@@ -174,7 +174,7 @@ ci:
 	signoff run signoff/bluestem_pcc.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 	$(MAKE) lockmon-src
 	signoff run signoff/bluestem_pcc_lockmon.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci-lockmon
-	$(MAKE) v1_2-src
+	$(MAKE) v1_2-src v1_2-kit-views
 	signoff run signoff/bluestem_pcc_v1_2.toml --only $(V12_CI_CHECKS) --out build/signoff-ci-v1_2
 	$(MAKE) place
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-ci-early

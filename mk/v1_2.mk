@@ -145,6 +145,9 @@ $(V12)/kit_views/%.lib:
 	test -f $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$*.lib
 	ln -sfn $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$*.lib $@
 
+.PHONY: v1_2-kit-views
+v1_2-kit-views: $(V12_KIT_VIEWS)
+
 # hand-off views of release 1.2
 VV = $(V12)/views
 V12_VIEW_RUN = BUILD_DIR=$(V12) $(OPENROAD) flow/views.tcl
