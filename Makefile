@@ -224,7 +224,7 @@ include $(sort $(wildcard mk/*.mk))
 # (release 1.1) and release 1.2's ECO on that, each with its views; the command on the three
 # configurations side by side, then the own checks on the three databases side by side. Every part runs
 # even after a failure, and any failure fails the target. Three sign-off runs at the machine's full
-# width took more than its 47 GB, and the kernel stopped two of them, so each runs on five cores.
+# width took more than its 47 GB and the kernel stopped them, so each runs on five cores.
 SIGNOFF_CORES ?= 5
 signoff: gds views lockmon v1_2
 	@status=0; \

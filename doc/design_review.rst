@@ -8,8 +8,11 @@ and the test or run that covers it. Rows R1 to R11 come from the review of the
 first plan, rows C1 to C6 from a second reading of the plan, rows N1 to N8
 from the review of the changed plan, rows F1 to F7 from the review of the
 plan as fixed at the RTL freeze (planned size, scan chain count, fixed
-outline, far-end operating condition), and rows E1 to E5 from the review of
-the release 1.1 lock monitor, an ECO on release 1.0's layout.
+outline, far-end operating condition), rows E1 to E5 from the review of
+the release 1.1 lock monitor, an ECO on release 1.0's layout, and rows G1 to
+G4 from the review of release 1.2, a timing ECO on release 1.1's layout for
+sign-off on the kit's 0.1.4 cell views, with the lock monitor's new ring
+average.
 
 .. list-table::
    :header-rows: 1
@@ -385,4 +388,73 @@ the release 1.1 lock monitor, an ECO on release 1.0's layout.
        lane overflow, each of ``rst_lane_i_n``, ``rst_lane_q_n`` and
        ``rst_tx_n`` after a lock) and ``resets_lane,lock_resets`` (each reset
        alone in mid-lock, an access in the first cycle after it ends).
-
+   * - G1
+     - Release 1.1's ring average over 64 decisions unlocks a settled far end
+       too often. Computed exactly as a Markov chain over its states, it
+       crosses the unlock bound of 28 about 7 times an hour at a ring share of
+       0.70 and 150 times at 0.68, and at a share of 12/16 it crosses the
+       upper bound of 60 about twice an hour.
+     - high
+     - The ring average runs over 256 decisions and starts each run at 40.
+       The bounds are judged by the same chain computation on ring shares
+       measured on the reference model at 9 dB (``make lock-hold``). It gives
+       0.016 crossings an hour at the lowest locked share with 0.1 lane
+       samples of wander, and the time to unlock after a loss (specification,
+       Operating Es/N0 and the lock levels).
+     - The specification's chain computation and its limits (``make
+       lock-hold``: 6 figures miss, the walk-out cases that the specification
+       lists). Bench hold runs ``nominal,wander,lock_wander``,
+       ``drift,lock_hold`` and ``resets_tx,lock_high``, loss runs
+       ``resets_core,lock_stop`` and ``refwin,lock_walk,lock_out``. Result:
+       no unlock in 20,483 and 20,488 locked
+       decisions at 9 dB with wander or in 66,577 at 20 dB; 20 carrier stops
+       unlock 117 to 147 decisions after the stop, and 40 walk-outs 397 to
+       1,297 decisions after reaching the lost range (sign-off bench of
+       v1_2-5).
+   * - G2
+     - Repair on the kit's slower views resizes released cells, and
+       legalization then moves their released neighbours, so the ECO changes
+       placement far beyond its own cells.
+     - medium
+     - Every released cell, clock cells included, is locked through each
+       legalization, so that only new cells move. A released cell is resized
+       only where the larger cell fits at its own origin among the released
+       cells, and its size is undone otherwise. The one released cell that may
+       move is the ``FLAGS`` register, whose cone changes and which release
+       1.1 placed more than 150 um from its logic, beside a clock leaf with
+       room. It moves beside its logic onto a leaf buffer of its own, cloned
+       at the same level.
+     - Sign-off's ``frozen`` items (placement and clock tree against release
+       1.1's database) and ``goals`` items (cells moved at most 1, resized at
+       most 400) on the release 1.2 database. Result:
+       ``frozen`` 7 of 7 and ``goals`` 8 of 8
+       items pass on v1_2-5: 1 cell moved (``regs.flags``), 13 resized, 196
+       removed, 380 added.
+   * - G3
+     - Release 1.1's monitor shows ``FAR_LOCK`` and sets ``LOCK_LOST`` with
+       ``LOCK_EN`` clear, so the block does not behave as release 1.0 there.
+     - low
+     - ``FAR_LOCK`` and the setting of ``LOCK_LOST`` are gated by
+       ``LOCK_EN``. The remaining difference, the read of 0x15, is stated in
+       the specification and the interface.
+     - Release 1.0's bench, unpatched, on the release 1.2 RTL (``make
+       v1_2-bench-1_0``), with the read of 0x15 as the one exception, which
+       fails the run without it (``make v1_2-bench-1_0-bad``). Bench run
+       ``idle,lock_events,lock_enable`` writes ``LOCK_EN`` during runs.
+       Result: every release 1.0 run passes on the release 1.2 RTL except
+       ``ring_capture``'s read of 0x15, whose rest passes on its own, and the
+       check fails without the exception (v1_2-5, ``make v1_2-checks``).
+   * - G4
+     - Ring band bounds held in the spare bits of ``LOCK`` need 7 bits a
+       bound, and their flip-flops would take the 8 places left in the core
+       scan chains, which hold 599 or 600 flip-flops each in release 1.1
+       against a limit of 600.
+     - low
+     - The ring bounds stay fixed (28 and 60 to unlock, 40 to 56 to lock).
+       The longer ring average adds two flip-flops, stitched into the
+       shortest core chains.
+     - The floorplan check's chain lengths and the scan shift simulation
+       through all 18 chains of the release 1.2 database. Result:
+       core chains of 599 or 600 flip-flops,
+       floorplan check clean; scan shift passes through 18 chains of 9,509
+       flip-flops (v1_2-5, ``make v1_2-checks``).

@@ -81,6 +81,8 @@ ring_clk    97        0.562 / 0.635   0.232 / 0.275   0.562 / 0.635   0.232 / 0.
 
 The typical view carries clk_core 1.135 / 1.501 ns, lane_i_clk 0.571 / 0.646,
 lane_q_clk 0.592 / 0.659, tx_clk 0.558 / 0.695 and ring_clk 0.353 / 0.407 ns.
+The insertion that the Liberty views of releases 1.1 and 1.2 carry is listed
+in the release notes.
 
 Clock gates also capture from ports: eight on clk_core, whose enables take
 ``dec_ready``, and two on tx_clk, whose enables take ``tx_valid`` and
@@ -190,6 +192,11 @@ scan bits    domain       flip-flops  run
 4 to 17      clk_core     594 or 595  r27
 ============ ============ =========== =====
 
+Releases 1.1 and 1.2 add their new flip-flops to the core chains only. In
+release 1.1 (run lockmon-4) each core chain holds 599 or 600 flip-flops, and
+in release 1.2 (run v1_2-5) again 599 or 600, with the two new ring-average
+flip-flops in two chains that held 599.
+
 Every chain of a run is listed in order, flip-flop by flip-flop, in
 ``build/RUN/scan_chains.txt``.
 
@@ -251,43 +258,111 @@ their clocks.
 Far-end lock monitor
 --------------------
 
-Release 1.1 adds a lock monitor that stops the remodulated subtraction while
-the far-end decisions are unreliable. Its pins, clocks, resets and timing
-budgets are those of release 1.0, and with ``CTRL.LOCK_EN`` clear the block
-behaves as release 1.0 does. The registers are set out in the interface
-description:
+The lock monitor stops the remodulated subtraction while the far-end
+decisions are unreliable. It was added in release 1.1, and release 1.2
+changes its ring average and what it shows while ``CTRL.LOCK_EN`` is clear.
+Its pins, clocks, resets and timing budgets are those of release 1.0. The
+registers are set out in the interface description:
 
 ========================= ======= ===================================================
 field                     address use
 ========================= ======= ===================================================
-``CTRL.LOCK_EN`` (bit 5)  0x01    set to let the monitor stop the subtraction
-``STATUS.FAR_LOCK`` (4)   0x02    the monitor is locked; reads 0 while no run is active
-``FLAGS.LOCK_LOST`` (7)   0x03    set when a run loses lock; write 1 to clear
+``CTRL.LOCK_EN`` (bit 5)  0x01    set to let the monitor stop the subtraction and to
+                                  show its state; resets to 0
+``STATUS.FAR_LOCK`` (4)   0x02    the monitor is locked; reads 0 while no run is
+                                  active or ``LOCK_EN`` is clear
+``FLAGS.LOCK_LOST`` (7)   0x03    set when a run loses lock while ``LOCK_EN`` is set;
+                                  write 1 to clear
 ``LOCK.LOCK_LEVEL``       0x15    bits 11:0, error level below which lock is taken
 ``LOCK.UNLOCK_LEVEL``     0x15    bits 27:16, error level above which lock is lost
 ========================= ======= ===================================================
 
+The monitor runs whatever ``LOCK_EN`` holds. With ``LOCK_EN`` clear, every
+port and every register read and write behave as in release 1.0, except that
+address 0x15 reads the reset value of ``LOCK`` where release 1.0 read 0.
+Firmware written for release 1.0 that reads 0x15 as an unlisted address must
+allow for it.
+
 Firmware sets ``CTRL.LOCK_EN`` with the other ``CTRL`` bits when it enables
 the canceller. The level defaults (``LOCK`` reads 0x01C0_0180 after
-``rst_core_n``) are derived at the lowest operating Es/N0 and need no
-change. ``LOCK`` is written only while ``STATUS.RUNNING`` is 0, as the other
-configuration registers are. A run starts unlocked and normally locks within
-about 300 decisions. While it is unlocked the replica adapts on the plain
-residual, more slowly but without the far end's decisions.
+``rst_core_n``) are derived at the lowest operating Es/N0 and need no change.
+``LOCK`` may be written during a run, and the new levels apply from the first
+evaluation after the write. Setting ``LOCK_EN`` during a run shows the state
+at once, and a loss that happened while it was clear never sets
+``LOCK_LOST``.
+
+Loss is found by the ring average, the share of decisions on the outer ring,
+averaged over 256 decisions and read in 64ths. The lowest locked share
+measured at 9 dB without wander, over decisions 1,024 to 20,479, is 0.637, a
+ring average of 40.75. Every run starts unlocked with the ring average at 40,
+the lower bound of the lock band (40 to 56), so the first lock waits only for
+the error average to fall below ``LOCK_LEVEL``. In the reference model a run
+with the far end present locks at decision 213 to 296, and the bench allows
+512. While a run is unlocked the replica adapts on the plain residual, more
+slowly but without the far end's decisions. A locked run unlocks when the ring
+average falls below 28 or rises above 60.
+
+Times to unlock at 9 dB, in decisions from the loss, come from the chain
+computation of ``make lock-hold`` on the measured model shares and from the
+model's own runs (specification, Operating Es/N0 and the lock levels). The
+walk-out figures span the 12 lost positions set out after the table:
+
+================================= ====================== ==================== ===============
+loss                              chain, median          chain, 99.9%         model (runs)
+================================= ====================== ==================== ===============
+far-end carrier stopped           146                    168                  128 to 148 (8)
+far end walked out to a lost      640 to 812             1,651 to over 2,048  266 to 1,020
+position                                                                      (96)
+================================= ====================== ==================== ===============
+
+A walk-out is found only where the far end's delay leaves the equalizer's
+centre tap on the edge of the pulse. Past the equalizer's span these are the
+delays within 0.05 lane samples of 4.5 and 6.5 with ``x[0]`` in the first
+half of a far-end symbol, and of 5.5 and 7.5 with ``x[0]`` in the second
+half. With ``x[0]`` in the other half, and at whole-sample delays, the ring
+share stays at 0.69 to 0.81 and the monitor stays locked. A run that starts
+with the far end already lost, or without a far-end carrier, never locks.
 
 ``FLAGS.LOCK_LOST`` is the firmware's sign that the far end left the
-supported condition during a run (the far-end carrier lost, or its symbol
-phase walked out of the equalizer's span). The equalizer and the carrier loop
-keep adapting, so a far end that returns is locked again. A lock that does
-not return within the time firmware allows is cleared by ``CTRL.RESTART``,
-which starts a new run from the equalizer's centre tap. A run's start, its
-stop, ``RESTART``, idle and a reset never set the flag.
+supported condition during a run. The equalizer and the carrier loop keep
+adapting, so a far end that returns is locked again. A lock that does not
+return within the time firmware allows is cleared by ``CTRL.RESTART``, which
+starts a new run from the equalizer's centre tap. A run's start, its stop,
+``RESTART``, idle and a reset never set the flag.
+
+The monitor has these known limits at 9 dB:
+
+- At 9 dB the equalizer drifts over long runs, so the ring share falls with
+  run time. With the tolerated wander of 0.1 lane samples the
+  lower bound is crossed 0.016 times an hour over decisions 1,024 to 20,479,
+  but over 33,000 decisions the lowest share reads 0.548, where it is crossed
+  about 800 times an hour. In one model run of 520,000 decisions without
+  wander, outside the measured input, the share fell to 0.01 by about
+  decision 200,000 and the monitor unlocked. ``LOCK_LOST`` can therefore be
+  set in a long run at 9 dB with no change at the far end.
+- A walk-out is found only within 0.05 lane samples of the x.5 positions
+  above, in one half of the symbol phase. From 0.1 to 0.2 lane samples away
+  from x.5 the ring share is 0.39 to 0.52, and the monitor unlocks late or not
+  at all.
+- At 6 of the 12 lost walk-out positions (4.55 and 6.55 in the first half,
+  5.45, 5.55, 7.45 and 7.5 in the second) the chain leaves a chance of
+  1.1 x 10^-3 to 7.7 x 10^-3 that the unlock comes later than 2,048
+  decisions, which misses the limit of 10^-3 set for a 20-seed test.
+
+These figures come from the reference model of release 1.2 and the chain
+computation. On the RTL, the bench runs ``test=resets_core,lock_stop,seed=7``
+and ``test=refwin,lock_walk,lock_out,seed=11`` gave
+first locks at decision 197 to 240, unlocks 117 to 147 decisions after each
+of 20 carrier stops, and 397 to 1,297 decisions after each of 40 walk-outs
+reached the lost range (sign-off bench of run v1_2-5).
 
 Views
 -----
 
 ``make BUILD_DIR=build/RUN views`` builds the views of a run from its final
-database into ``build/RUN/views``:
+database into ``build/RUN/views``. Release 1.1's views are built by ``make
+lockmon`` into ``build/bluestem_pcc_lockmon/views``, and release 1.2's by
+``make v1_2-views`` into ``build/bluestem_pcc_v1_2/views``.
 
 =========================== ====================================================
 view                        made by
@@ -299,7 +374,8 @@ view                        made by
                             scripts, which hold one nominal corner
 ``bluestem_pcc_slow.lib``,  ``write_timing_model`` in the func mode with
 ``bluestem_pcc_typ.lib``,   propagated clocks, in a session that has only its
-``bluestem_pcc_fast.lib``   own corner's Liberty loaded; the typical view on
+``bluestem_pcc_fast.lib``   own corner's Liberty of the kit loaded (revision
+                            0.1.4 for the standard cells); the typical view on
                             the nominal SPEF, the slow and fast views on the
                             same extraction with its capacitance scaled by 1.12
                             and 0.88

@@ -122,18 +122,19 @@ slicer (16APSK at code rate 2/3) upwards. While ``CTRL.LOCK_EN`` is set and
 the lock monitor is unlocked, the remodulated subtraction stops, so a far end
 that walks out of the equalizer's span is cancelled as with a zero channel
 estimate. The monitor is specified in the bluestem-pcc specification, section
-Lock monitor. In the bench run ``test=refwin,lock_walk,seed=11`` (case
-``walk9``) the own-carrier residual over the held delay, against the echo
-power, reads as follows:
+Lock monitor. In the bench test ``lock_walk`` (case ``walk9``) the
+own-carrier residual over the held delay, against the echo power, reads as
+follows. Release 1.2 runs it as ``test=refwin,lock_walk,lock_out,seed=11`` and
+release 1.1 as ``test=refwin,lock_walk,seed=11``, whose figures were made with
+release 1.1's 64-decision ring average:
 
-====================================== ===============
-run on the same inputs                 own-carrier
-                                       residual
-====================================== ===============
-``LOCK_EN`` set                        -9.80 dB
-``LOCK_EN`` clear                      -8.66 dB
-zero channel estimate                  -9.70 dB
-====================================== ===============
+====================== =========== ===========
+run on the same inputs release 1.2 release 1.1
+====================== =========== ===========
+``LOCK_EN`` set        -9.45 dB    -9.84 dB
+``LOCK_EN`` clear      -8.66 dB    -8.66 dB
+zero channel estimate  -9.70 dB    -9.70 dB
+====================== =========== ===========
 
 The bench requires the run with ``LOCK_EN`` set to lie within 0.5 dB of the
 zero-estimate run and below the run with ``LOCK_EN`` clear. The three figures
@@ -190,8 +191,8 @@ Registers
 
 Registers are 32 bits wide and held on clk_core in ``pcc_regs``. Unlisted
 addresses read 0 and ignore writes. Writes to read-only fields are ignored.
-Configuration other than ``CTRL`` must be written while ``STATUS.RUNNING`` is
-low.
+Configuration other than ``CTRL`` and ``LOCK`` must be written while
+``STATUS.RUNNING`` is low.
 
 ======= =============== ====== ========== ================================================
 address name            access reset      fields
@@ -237,14 +238,22 @@ address name            access reset      fields
 ======= =============== ====== ========== ================================================
 
 The fields ``LOCK_EN``, ``FAR_LOCK``, ``LOCK_LOST`` and the register ``LOCK``
-apply from release 1.1, and with ``LOCK_EN`` clear the block behaves as
-release 1.0. ``FAR_LOCK`` reads 1 while the lock monitor is locked and
-``RUNNING`` is set, and 0 whenever ``RUNNING`` is 0. ``LOCK_LOST`` is set when
-the monitor loses its lock during a run. A run start, a stop, ``RESTART``,
-clearing or setting ``ENABLE``, a lane overflow and a lane, transmit or ring
-reset alone never set it. ``rst_core_n`` returns ``LOCK``, ``LOCK_EN`` and
-``LOCK_LOST`` to their reset values, and ``rst_ring_n`` alone keeps them.
-``LOCK`` is configuration and is written while ``RUNNING`` is low.
+apply from release 1.1. ``LOCK_EN`` resets to 0 and gates what the lock
+monitor shows. ``FAR_LOCK`` reads 1 while the monitor is locked and both
+``RUNNING`` and ``LOCK_EN`` are set, and 0 otherwise. ``LOCK_LOST`` is set when
+the monitor loses its lock while a run is active and ``LOCK_EN`` is set. A run
+start, a stop, ``RESTART``, clearing or setting ``ENABLE``, a lane overflow and
+a lane, transmit or ring reset alone never set it. ``rst_core_n`` returns
+``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` to their reset values, and
+``rst_ring_n`` alone keeps them.
+
+With ``LOCK_EN`` clear, every port and every register read and write behave as
+in release 1.0, except that address 0x15 reads the reset value of ``LOCK``
+where release 1.0 read 0.
+
+``LOCK`` may be written during a run. The monitor reads ``LOCK_LEVEL`` and
+``UNLOCK_LEVEL`` at each evaluation, so a write takes effect at the first
+evaluation after it.
 
 
 Requests that meet on one register or resource
@@ -275,6 +284,15 @@ ring write to ``LOCK_EN`` during a       the first decision affected is the one
 run                                      whose slot's cycle 1 follows the write's
                                          arrival in clk_core, so it can be either
                                          of two neighbouring decisions
+``LOCK_EN`` set during a run             ``FAR_LOCK`` shows the state as it
+                                         stands and can read 1 at once. A loss
+                                         while ``LOCK_EN`` was clear never sets
+                                         ``LOCK_LOST``.
+``LOCK_EN`` cleared during a run         ``FAR_LOCK`` reads 0 from the next read,
+                                         and a later loss does not set
+                                         ``LOCK_LOST``.
+ring write to ``LOCK`` during a run      the new levels apply from the first
+                                         evaluation after the write
 ``LOCK_LOST`` set in the cycle of a      the flag stays set, since setting wins
 ring clear
 ``rst_ring_n`` during an access          an access that the core has taken

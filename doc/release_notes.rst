@@ -1,6 +1,139 @@
 Release notes
 =============
 
+1.2
+---
+
+Release 1.2 signs off the block on the installed kit's own standard-cell
+views (revision 0.1.4) in place of the flow scripts' copy (revision 0.1.3),
+and changes the far-end lock monitor. Both come as one timing ECO on release
+1.1's final database (lockmon-4). Pins, pin places, the outline, the clocks,
+the resets, the port budgets and the scan ports are unchanged, so the
+integration of release 1.0 holds.
+
+The kit's 0.1.4 views are 4 to 10% slower a stage than the 0.1.3 copy, and
+release 1.1's database missed setup on them by up to 63 ps on 8 endpoints
+(``make kit-timing``). Release 1.2's sign-off configuration times the
+standard cells on the kit's own Liberty at the slow, typical and fast
+corners, and the ECO repairs on those views. On the release 1.2 database the
+worst setup slack is +0.022 ns in the func mode and
++0.073 ns in the shift mode at the slow corner, and
+the worst hold slack +0.036 ns (shift, fast corner).
+
+The lock monitor averages its ring share over 256 decisions in place of 64,
+and every run starts the ring average at 40, the lower bound of the lock
+band. ``CTRL.LOCK_EN`` now gates ``STATUS.FAR_LOCK`` and the setting of
+``FLAGS.LOCK_LOST``, which in release 1.1 followed the monitor with
+``LOCK_EN`` clear as well (design review, row G3). ``LOCK`` may be written
+during a run, taking effect at the first evaluation after the write
+(specification, Lock monitor, and the interface's register section). With ``LOCK_EN`` clear, every port and
+every register read and write behave as in release 1.0, except that address
+0x15 reads the reset value of ``LOCK`` where release 1.0 read 0.
+
+The ECO is built by ``make v1_2``. The patched RTL is synthesized by the
+frozen script as the equivalence reference, and the monitor with its register
+fields is synthesized on its own for the ECO, without clock gates. The cones
+of the ring average, the lock state, the lost-lock flag and the status read
+term are replaced in release 1.1's database. The new cells are placed beside
+the cells that they join and legalized with every released cell held, each new
+register takes the nearest clock leaf of its branch with room or a leaf buffer
+cloned at the same level, and the two new flip-flops of the ring average join
+the shortest core scan chains.
+
+Only the changed nets are routed again. Repair then works on the kit's views
+against the routed database's own extraction, and a released cell is resized
+only where the larger cell fits at its own origin. The repaired nets are
+routed again. The repair times the slow and fast corners with a setup margin
+of 50 ps, which also covers the typical corner that only sign-off times. The
+``FLAGS`` register is the one released cell that moves, beside its logic. The
+final run was v1_2-5 (runs/v1_2-eco.rst). It was built by make in the release
+build folder, in which releases 1.0 and 1.1 had been rebuilt from an empty
+folder at commit e3d250d, identical to the byte with the signed-off
+databases; the ECO's stages ran as their scripts were completed, up to
+commit 1ba4cfc, and ``make signoff`` at commit 26e4f63 found every stage's
+inputs unchanged by content and judged the three databases.
+
+.. code-block:: text
+
+   signoff run signoff/bluestem_pcc_v1_2.toml --record (commit d227b47)
+   SIGNOFF PASS bluestem_pcc_v1_2: 31 passed; not applicable: levels, faults, record
+   PASS  slack        30 of 30 items passed (setup +0.022 ns, hold +0.033 ns, kit views 0.1.4)
+   PASS  drc          3 of 3 items passed, 2932 s (the kit's extra rules run)
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        8 of 8 items passed (380 added, 196 removed, 13 resized, 1 moved,
+                      1,592 nets rerouted)
+   make v1_2-checks: clock gates: PASS; floorplan check: clean; clock skew: PASS;
+   fourstate: PASS; gray bus: PASS; idle power: PASS (9.57%); scan shift: pass, 18 chains,
+   9509 flops; tap latency: PASS; kit timing as above; every failing case rejected;
+   lock-hold: 6 checked figures miss their limits
+   make v1_2-bench-1_0: every run of release 1.0's bench passes on release 1.2's RTL,
+   the read of 0x15 aside
+
+   signoff run signoff/bluestem_pcc_lockmon.toml (same tree)
+   SIGNOFF PASS bluestem_pcc_lockmon: 32 passed; not applicable: levels, faults
+   signoff run signoff/bluestem_pcc.toml (same tree)
+   SIGNOFF PASS bluestem_pcc: 31 passed; not applicable: frozen, levels, faults
+
+``make lock-hold`` reports the six walk-out cases of the specification
+(Operating Es/N0 and the lock levels) whose chance of an unlock later than
+2,048 decisions exceeds 10^-3. They are open items of this release.
+
+Hand-off views of v1_2-5. The LEF and the three
+Liberty views are committed in ``views/v1_2/`` and compared by the release
+1.2 configuration's ``rebuilt`` items. The GDS, SPEF, netlist and both SDC
+views are build products of ``make v1_2-views`` in
+``build/bluestem_pcc_v1_2/views``. The GDS is written without time stamps and
+the SPEF view with a fixed date, so a rebuild can be matched to these sums.
+
+============================ ============ ================================================================
+file                         bytes        SHA-256
+============================ ============ ================================================================
+``bluestem_pcc.gds``         110,008,454  005a26648cf403107335ddd5ef1e469cfd1241f8856cc3d243ff73a518b57deb
+``bluestem_pcc.v``           12,804,454   dc5fe09e4df95aa10ca3ded27f170008e1e0af71c905da2871e9ab28a0850cbf
+``bluestem_pcc.spef``        99,094,373   40bd059626c1ccdbc1bb2406e33498550265ad63751a458ee0ffdf840f8c219a
+``bluestem_pcc_func.sdc``    47,901       c6aad839280b37525c798c9c52f1101bd97b12e4ffa6bf22324a0ff68788baaa
+``bluestem_pcc_shift.sdc``   51,681       d66cbd00f4e603b55bf6567375f6d16fdc51dfb402eb6bf4c3a5d04412ea25ac
+``bluestem_pcc.lef``         22,061       6c86dc6cf81c02b956671e5ff46fe2185ce0c158a6737c635456c1228e33a320
+``bluestem_pcc_slow.lib``    89,237       a61d803200071a8fe1ce951bd6491ac49324a1f2eb59176592719a03e075c7a6
+``bluestem_pcc_typ.lib``     89,231       37c711625a7833e6558a538e1b2ef3eff744b5e2d36480e92052a532d887e9f1
+``bluestem_pcc_fast.lib``    89,237       1077015eefe74f0e4805243a8b32cea8ed005cea5213f0e2a9d42ea23d94bc24
+============================ ============ ================================================================
+
+The LEF and both SDC views are identical to release 1.1's. Clock insertion carried by the Liberty views of release 1.2, least and
+greatest over rise and fall (ns), now on the kit's 0.1.4 cell views:
+
+========== ============= ============= ============= ============= =============
+corner     clk_core      lane_i_clk    lane_q_clk    tx_clk        ring_clk
+========== ============= ============= ============= ============= =============
+slow       1.725 / 2.401 0.888 / 1.003 0.908 / 1.031 0.830 / 1.085 0.547 / 0.635
+typical    1.100 / 1.530 0.564 / 0.645 0.575 / 0.659 0.523 / 0.697 0.344 / 0.406
+fast       0.732 / 1.052 0.377 / 0.437 0.383 / 0.443 0.347 / 0.507 0.228 / 0.274
+========== ============= ============= ============= ============= =============
+
+The block's views were written on the kit's 0.1.4 cells in release 1.1 as
+well, so the insertion moves only with the ECO: clk_core by at most 0.009 ns.
+
+Known limitations of release 1.2:
+
+- The far end must still be frequency-locked to tx_clk. Timing recovery is
+  the next planned change.
+- At 9 dB the equalizer drifts over long runs, so the ring share falls with
+  run time. With 0.1 lane samples of wander the lowest share over
+  33,000 model decisions is 0.548, where the unlock bound is crossed about
+  800 times an hour, against 0.016 times an hour over decisions 1,024 to
+  20,479.
+- A walk-out of the far end is found only within 0.05 lane samples of the
+  x.5 delays, and only with ``x[0]`` in one half of the far-end symbol (4.5
+  and 6.5 lane samples in the first half, 5.5 and 7.5 in the second).
+- At 6 of the 12 lost walk-out positions the chain leaves a chance of
+  1.1 x 10^-3 to 7.7 x 10^-3 that the unlock comes later than 2,048
+  decisions, against a limit of 10^-3.
+- The release run was not one uninterrupted ``make signoff`` at one commit,
+  and its three side-by-side sign-off runs ran out of memory and were
+  stopped by the kernel; they were run again one or two at a time.
+  ``signoff run --release`` was not run for release 1.2 or 1.1.
+- ``signoff/pending`` holds ``lock_hold_loss``, the six walk-out cases above.
+
 1.1
 ---
 

@@ -460,6 +460,72 @@ otherwise. Records of the runs that decided something are beside this table.
      - none
      - 0 (router)
      - lockmon-eco.rst
+   * - r27 and lockmon-4 rebuilt
+     - release 1.0 and 1.1, flow of e3d250d
+     - GDS and views of both from an empty build folder
+     - 81,524; + 1,225 added
+     - as r27, lockmon-4
+     - as r27 and lockmon-4, to the byte
+     - 0
+     - as released
+     - none
+     - 0 (router)
+     - v1_2-eco.rst
+   * - v1_2-1
+     - lockmon-4 with the first release 1.2 patch (ring average from 0)
+     - patch routed, stopped in detailed routing (DRT-0206)
+     - + 275 added, 196 removed
+     - not read
+     - not read
+     - not read
+     - not read
+     - none
+     - not read
+     - v1_2-eco.rst
+   * - v1_2-2
+     - release 1.2 RTL
+     - patch (five released registers moved; restricted to register-file bits)
+     - + 272 added, 196 removed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - v1_2-eco.rst
+   * - v1_2-3
+     - release 1.2 RTL, repair on placement estimates of the resized nets
+     - ECO routed, final report (4 threads)
+     - + about 390 added
+     - not read
+     - -0.080 (patched, extracted, kit views); +0.052 (sized, estimate); -0.105 (final, kit views); +0.150 (final, 0.1.3)
+     - -0.439 (final, kit views)
+     - +0.046 (fast, final, kit views)
+     - none
+     - 0 (router)
+     - v1_2-eco.rst
+   * - v1_2-4
+     - as v1_2-3, sizing first and judged on the extraction read again
+     - repair stopped (segmentation fault in the global router's callback; RSZ-0074)
+     - as v1_2-3
+     - not read
+     - -0.049 (sized, extracted, kit views, where it ran)
+     - not read
+     - not read
+     - none
+     - not read
+     - v1_2-eco.rst
+   * - v1_2-5
+     - release 1.2 (26e4f63)
+     - ECO in two repair rounds, GDS, views, sign-off, own checks
+     - 81,524 + 1,225 + 383 added, 196 removed, 13 resized, 1 moved
+     - not read
+     - -0.080 (patched, extracted); -0.043 (first round, extracted); +0.007 (second round, sized, extracted); +0.022 (final, kit views); +0.163 (final, 0.1.3)
+     - 0 (final, kit views)
+     - +0.036 (fast, shift, final, kit views); +0.060 (fast, final, 0.1.3)
+     - none
+     - 0 (router)
+     - v1_2-eco.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in

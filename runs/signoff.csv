@@ -32,3 +32,21 @@ bluestem_pcc_lockmon,setup_slack_ns,0.168872
 bluestem_pcc_lockmon,synth_cells,170810
 bluestem_pcc_lockmon,timed_endpoints,38990
 bluestem_pcc_lockmon,wire_length_um,4.28953e+06
+bluestem_pcc_v1_2,bench_lockmon_walk_own_db_lock_en,-9.45
+bluestem_pcc_v1_2,bench_lockmon_walk_own_db_lock_off,-8.66
+bluestem_pcc_v1_2,bench_lockmon_walk_own_db_zero_estimate,-9.7
+bluestem_pcc_v1_2,bench_throughput_msps,58.47
+bluestem_pcc_v1_2,cell_area_um2,1.62665e+06
+bluestem_pcc_v1_2,core_area_um2,3.94425e+06
+bluestem_pcc_v1_2,die_area_um2,4.14536e+06
+bluestem_pcc_v1_2,excepted_endpoints,1556
+bluestem_pcc_v1_2,exceptions,12
+bluestem_pcc_v1_2,hold_slack_ns,0.033187
+bluestem_pcc_v1_2,max_delays_ns,6
+bluestem_pcc_v1_2,multicycles,3
+bluestem_pcc_v1_2,period_ns,8.51
+bluestem_pcc_v1_2,power_mw,90.7612
+bluestem_pcc_v1_2,setup_slack_ns,0.021966
+bluestem_pcc_v1_2,synth_cells,170566
+bluestem_pcc_v1_2,timed_endpoints,38998
+bluestem_pcc_v1_2,wire_length_um,4.30981e+06
