@@ -184,7 +184,9 @@ The ring master keeps one access to this block outstanding at a time and sends
 no other frame through the node while a response is due. A frame shorter than
 six bytes is discarded without a response, and bytes beyond the sixth are
 ignored. A request frame that arrives while a response is due is discarded
-without a response.
+without a response. A frame that begins before the third ring_clk edge after
+the release of ``rst_ring_n`` is ignored whole: no access, no response and
+nothing on ``ring_out_*``.
 
 Registers
 ---------
@@ -214,7 +216,8 @@ address name            access reset      fields
 0x06    ``START_INDEX`` RO     0          15:0 pairs since the last marker at ``x[0]``;
                                           31:16 number of runs that have taken
                                           ``x[0]``, modulo 65536
-0x07    ``REF_DIST``    RO     0          13:0 last measured distance in symbols
+0x07    ``REF_DIST``    RO     0          13:0 distance in symbols at the last
+                                          pointer change
 0x08    ``STEP``        RW     65536      17:0 resampler step, 1.0 is 65536
 0x09    ``MU_INIT``     RW     0          9:0 initial interpolation fraction
 0x0A    ``GAINS``       RW     0x1C224    3:0 ``MU_REPLICA`` (4), 7:4 ``MU_EQ`` (2),
@@ -275,10 +278,16 @@ capture read-back during capture write   the write has priority and the read wai
                                          if this capture has written it, else the
                                          previous capture's
 ``ARM`` during a capture                 the capture restarts at address 0
-reference read near the write pointer    the reader keeps at least 16 symbols from
-                                         the writer; closer, ``REF_ERR`` is set,
-                                         the run stops and the next run reloads
-                                         the reader at the programmed delay
+reference read near the write pointer    the distance is at least 16 symbols at
+                                         each pointer change and at each word
+                                         that the reader enters; closer,
+                                         ``REF_ERR`` is set and the run stops
+                                         before the word fetched ahead is used. A
+                                         paused writer is caught as the reader
+                                         enters the last word written. The next
+                                         run starts once the writer moves again
+                                         and reloads the reader at the programmed
+                                         delay
 ``dec_ready`` low with the buffer full   the newest decision is dropped, see above
 ring write to ``LOCK_EN`` during a       the first decision affected is the one
 run                                      whose slot's cycle 1 follows the write's

@@ -176,11 +176,16 @@ window fills while the canceller is idle. A
 ``REF_DELAY`` below 16 or above 16,320 sets the range flag, and no run starts.
 
 The distance is ``(8 W - a_r)`` modulo 16,384, where ``a_r`` is the address of
-the symbol being read. It is measured only in the cycle in which the
-synchronized ``W`` is seen to change, because the writer's symbol position is
-then known to within one symbol. ``REF_DIST`` reports the last measurement. A
-distance below 16 or above 16,368 means that the reader would meet the writer.
-It sets the reference error flag and stops the run.
+the symbol being read. It is measured in the cycle in which the synchronized
+``W`` is seen to change, because the writer's symbol position is then known to
+within one symbol, and ``REF_DIST`` reports the last such measurement. The
+reader fetches one word ahead: as it enters word ``k`` it fetches word
+``k + 1``. The distance is therefore also checked at every word that the reader
+enters, with ``a_r`` the word's first symbol, so that the word fetched is one
+that the synchronized ``W`` shows complete in this lap. A distance below 16 or
+above 16,368 at either check sets the reference error flag and stops the run
+before the fetched word is used. A writer that pauses is caught as the reader
+enters the last word written.
 
 Run control
 -----------
@@ -457,9 +462,8 @@ while they are unreliable. It was added in release 1.1. Release 1.2 averages
 the ring over 256 decisions, starts the ring average inside the lock band, and
 hides the monitor while ``CTRL.LOCK_EN`` is clear.
 
-For each decision ``d(n)`` whose equalizer error is formed within the run,
-which is every decision but the last before a stop, the monitor takes one
-update from the rotated slicer error ``err_r(n) = (er, ei)`` of the Equalizer
+For each decision ``d(n)`` whose update (below) falls while the run is active,
+the monitor takes one update from the rotated slicer error ``err_r(n) = (er, ei)`` of the Equalizer
 section:
 
 .. code-block:: text
@@ -472,8 +476,8 @@ section:
 The error average is ``AE >> 6`` (0 to 4,095), a first-order average over 64
 decisions. The ring average is ``AR >> 8`` (0 to 64, where 48 is a ring share
 of 12/16), a first-order average over 256 decisions. ``AR`` never exceeds
-16,384. At every run start ``AE = 262080``, ``AR = 10240`` (40 << 8) and the
-monitor is unlocked.
+16,384. While no run is active ``AE = 262080``, ``AR = 10240`` (40 << 8) and the
+monitor is unlocked, so every run starts from these values.
 
 After each update the state is evaluated on the new averages:
 
@@ -541,7 +545,8 @@ and returns ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` to their reset values.
 ``rst_ring_n`` alone leaves ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` as they
 are. A lane or transmit reset alone stops the run, and the next run starts
 unlocked. The averages, the state and the sampled enable sit on the gated
-branch of clk_core, so they hold while idle and restart at the next run.
+branch of clk_core. They return to their start values at the stop, while
+the branch is still clocked, and hold them while idle.
 ``LOCK_EN``, ``LOCK`` and ``LOCK_LOST`` sit with the other registers on the
 ungated branch.
 
@@ -720,7 +725,11 @@ opening and one clearing cycle. While ``rst_core_n`` or a lane or transmit
 reset is synchronized into clk_core, the root gate is open, so the synchronous
 reset reaches every gated register even while idle.
 
-No port accepts a transfer while the logic behind it is in reset. The lane
+No port accepts a transfer while the logic behind it is in reset. The logic
+behind a port leaves reset at the third edge of the port's clock after the
+reset's release at the pin. Lane samples and transmit symbols at the first two
+edges are discarded, and a ring frame that begins before the third edge is
+ignored whole, without a response. The lane
 writers discard samples, the decision buffer is empty with ``dec_valid`` low,
 and the ring node answers a frame for the registers with the refused status.
 
@@ -743,8 +752,8 @@ reset ports                 outside       each destination           reset
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 6.0 ns
 with ``set_false_path -hold``. The reference SRAM is written on tx_clk and read
-on clk_core inside the macro, and the two-word distance guard keeps the reader
-off the word being written. Each Gray bus is synchronized where it is written:
+on clk_core inside the macro, and the distance check at each word that the
+reader enters keeps its fetches off the word being written. Each Gray bus is synchronized where it is written:
 the lane pointers in the west strip, the reference pointer in the channel
 between the reference macros. The Gray bits must arrive at the first
 synchronizer stage within 1.5 ns of each other, each under 6.0 ns.

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned 31,000, since synthesis settings alone move the count by half
-cells = 62000
+# the requirements' planned size
+cells = 31000
 
 [limits]
 ir_drop_pct = 3
