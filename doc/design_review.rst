@@ -110,10 +110,12 @@ average.
      - The locked size of 62,000 cells lets the size check pass up to 93,000
        cells.
      - high (as raised)
-     - No change. The locked figure is a ceiling at twice the estimate. The
-       planned size is held by the project's own count at each synthesis and
-       by ``REPLICA_TAPS``.
-     - Cell count at every synthesis against 31,000, in the runs table.
+     - The locked figure is the requirements' 31,000 cells. Sign-off's size
+       item fails at 81,524 cells, and the miss stands in
+       ``signoff/pending``. ``REPLICA_TAPS`` is 12, the smallest accepted.
+       The README gives the size and the replica length.
+     - Sign-off's size item on the synthesized netlist, against 1.5 times
+       the locked figure.
    * - R10
      - One scan clock over all five trees fails the shift-mode port check,
        since the core tree dominates the mean arrival.
@@ -202,7 +204,9 @@ average.
      - Fixed. The loop is proportional-integral around the distance at the
        start of the run, which also removes the start latency from the
        error. A simulation of the loop with one symbol of measurement error
-       holds the distance within 1.5 symbols up to 1,000 ppm.
+       holds the distance within 1.5 symbols up to 1,000 ppm once the trim
+       has settled. From a zero integrator at 1,000 ppm and ``TRIM_GAIN`` 1
+       the distance moves by up to 4.6 symbols.
      - Bench run ``drift``.
    * - N3
      - A core reset alone cleared the core's request copy but not the ring

@@ -73,7 +73,9 @@ always aligns ``n <= 7``, and ``n = 8`` with ``theta <= T - 8.51 ns``, with
 either lane the later one. It always refuses ``n >= 9``, and each refused
 search sets ``FLAGS.SKEW_ERR``. A skew of 8 samples with a larger ``theta`` is
 aligned or refused depending on the clk_core phase. The count behind this rule
-is given in the bluestem-pcc specification, section Deskew.
+is given in the bluestem-pcc specification, section Deskew. A search that
+begins after the earlier lane's marker of a frame has passed is refused with
+``FLAGS.SKEW_ERR`` and aligns on the next frame's markers.
 
 The bench run ``test=deskew,deskew_phase,seed=10`` sets the skew at 20 ns lanes
 with both signs: ``n = 8`` at 0.57, 4.02, 7.47 and 10.92 ns, which all align
@@ -193,6 +195,7 @@ Registers
 
 Registers are 32 bits wide and held on clk_core in ``pcc_regs``. Unlisted
 addresses read 0 and ignore writes. Writes to read-only fields are ignored.
+Bits outside the listed fields read 0, and writes to them are ignored.
 Configuration other than ``CTRL`` and ``LOCK`` must be written while
 ``STATUS.RUNNING`` is low.
 
@@ -213,9 +216,9 @@ address name            access reset      fields
                                           7 ``LOCK_LOST``
 0x04    ``REF_DELAY``   RW     64         13:0 programmed delay in symbols
 0x05    ``REF_START``   RO     0          13:0 ``R0`` of the current or last run
-0x06    ``START_INDEX`` RO     0          15:0 pairs since the last marker at ``x[0]``;
-                                          31:16 number of runs that have taken
-                                          ``x[0]``, modulo 65536
+0x06    ``START_INDEX`` RO     0          15:0 pairs since the last marker at ``x[0]``,
+                                          where the marker pair counts 0; 31:16 number
+                                          of runs that have taken ``x[0]``, modulo 65536
 0x07    ``REF_DIST``    RO     0          13:0 distance in symbols at the last
                                           pointer change
 0x08    ``STEP``        RW     65536      17:0 resampler step, 1.0 is 65536
@@ -269,7 +272,12 @@ ring write of 1 to a ``FLAGS`` bit in    the flag stays set, since setting wins
 the cycle in which the core sets it
 ring write to ``CTRL`` during a run      takes effect in the next cycle; clearing
                                          ``ENABLE`` stops the run at the end of the
-                                         slot in progress
+                                         slot in progress. Each field acts from that
+                                         cycle where the pipeline uses it, so the
+                                         first decision that it affects can be
+                                         either of two neighbouring decisions, and
+                                         ``LOOP_EN``'s integrator update and phase
+                                         step can switch one decision apart
 ``RESTART`` while idle                   deskew restarts; no run starts until
                                          ``ENABLE`` is set
 capture read-back during capture write   the write has priority and the read waits

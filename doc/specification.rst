@@ -121,7 +121,8 @@ flag is set, both held markers are discarded and the search starts again.
 When both markers are held, deskew is aligned. From then on it pops a pair
 only when both lanes hold a sample, and delivers ``(I, Q)`` pairs. A pair
 whose two marker bits differ means that alignment is lost. It sets the
-alignment-lost flag and the search starts again.
+alignment-lost flag and the search starts again. The pair is not popped, so a
+lane whose head sample carries its marker holds it for the new search.
 
 The count is taken at the read side, in samples of the later lane. Both lanes
 reach the read side with the same latency (input register, buffer write,
@@ -148,10 +149,10 @@ with a larger ``theta`` is aligned or refused at each search, and when it is
 aligned the pairing is still by marker and correct.
 
 Deskew also counts the pairs since the last marker pair (16 bits, held at its
-maximum). The count of the first pair that a run takes is reported as
-``START_INDEX``. The run count in the same register moves one cycle after the
-index is loaded, so a read that shows a new count always shows that run's
-index.
+maximum). The marker pair counts 0. The count of the first pair that a run
+takes is reported as ``START_INDEX``. The run count in the same register moves
+one cycle after the index is loaded, so a read that shows a new count always
+shows that run's index.
 
 Reference window
 ----------------
@@ -174,6 +175,8 @@ The window is filled once the synchronized ``W`` has advanced at least
 synchronizer and this count sit on the ungated branch of clk_core, so the
 window fills while the canceller is idle. A
 ``REF_DELAY`` below 16 or above 16,320 sets the range flag, and no run starts.
+The flag is set in every cycle in which ``REF_DELAY`` is out of range, so a
+clear holds only once it is back in range.
 
 The distance is ``(8 W - a_r)`` modulo 16,384, where ``a_r`` is the address of
 the symbol being read. It is measured in the cycle in which the synchronized
@@ -283,10 +286,11 @@ The new value takes effect within 8 symbols. A reader that runs ahead of the
 writer shortens the distance, which raises ``STEP_EFF`` and slows the symbol
 rate. The proportional term damps the loop: one unit of ``TRIM`` moves the
 distance by 1/64 symbol per 1,024 symbols, and with the integral term alone
-the loop would oscillate. With ``TRIM_GAIN`` at 1 and a measurement exact to
-one symbol, the distance stays within 1.5 symbols of ``DIST0`` for clock
-offsets up to 1,000 ppm. ``TRIM_I`` and ``TRIM`` are kept from run to run and
-cleared by ``rst_core_n``.
+the loop would oscillate. Once ``TRIM`` has settled, the distance stays within
+1.5 symbols of ``DIST0`` for clock offsets up to 1,000 ppm. From
+``TRIM_I = 0`` at 1,000 ppm it moves by up to 4.6 symbols at ``TRIM_GAIN`` 1
+and 2.6 at ``TRIM_GAIN`` 2 before settling. ``TRIM_I`` and ``TRIM`` are kept
+from run to run and cleared by ``rst_core_n``.
 The measured distance depends on clock phase, so a run with ``TRIM_EN`` set is
 exact per sample only given the sequence of ``TRIM`` values. The testbench
 compares per sample only in runs with ``TRIM_EN`` clear.

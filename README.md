@@ -72,6 +72,8 @@ signoff` now gives each five cores.
 | scan shift | every chain, both directions | 18 chains, 9,509 flip-flops | 18 chains, 9,507 flip-flops | 18 chains, 9,433 flip-flops | `check-scan-shift` |
 | four-state simulation | no unknown control output after reset | passes, 0 unknown outputs | passes | passes | `check-fourstate` |
 | starting utilization, outline | 52%, 3:2, fixed | unchanged (the ECOs keep r27's floorplan) | unchanged | 52.00%; die 2,493.60 x 1,662.40 um | `check-floorplan`, sign-off |
+| synthesized logic cells, buffers and ties aside | about 31,000; at most 46,500 at sign-off | 81,524 plus the ECOs' cells | 81,524 plus the ECO's cells | 81,524 (miss, listed in `signoff/pending`) | sign-off size item |
+| replica length `REPLICA_TAPS` | 16 planned, 12 to 24 accepted | 12 | 12 | 12 | `rtl/pcc_pkg.sv` |
 
 Timing is with scan flip-flops, clock gates, 5% derate and 3% uncertainty on
 extracted parasitics. Release 1.2's sign-off times the standard cells on the
