@@ -466,8 +466,9 @@ while they are unreliable. It was added in release 1.1. Release 1.2 averages
 the ring over 256 decisions, starts the ring average inside the lock band, and
 hides the monitor while ``CTRL.LOCK_EN`` is clear.
 
-For each decision ``d(n)`` whose update (below) falls while the run is active,
-the monitor takes one update from the rotated slicer error ``err_r(n) = (er, ei)`` of the Equalizer
+For each decision ``d(n)`` whose equalizer error is formed within the run,
+which is every decision but the last before a stop, the monitor takes one
+update from the rotated slicer error ``err_r(n) = (er, ei)`` of the Equalizer
 section:
 
 .. code-block:: text
@@ -480,8 +481,9 @@ section:
 The error average is ``AE >> 6`` (0 to 4,095), a first-order average over 64
 decisions. The ring average is ``AR >> 8`` (0 to 64, where 48 is a ring share
 of 12/16), a first-order average over 256 decisions. ``AR`` never exceeds
-16,384. While no run is active ``AE = 262080``, ``AR = 10240`` (40 << 8) and the
-monitor is unlocked, so every run starts from these values.
+16,384. At every run start ``AE = 262080``, ``AR = 10240`` (40 << 8) and the
+monitor is unlocked. The state is also reset at every stop, so the monitor is
+unlocked from the cycle after ``STATUS.RUNNING`` falls.
 
 After each update the state is evaluated on the new averages:
 
@@ -549,8 +551,7 @@ and returns ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` to their reset values.
 ``rst_ring_n`` alone leaves ``LOCK``, ``LOCK_EN`` and ``LOCK_LOST`` as they
 are. A lane or transmit reset alone stops the run, and the next run starts
 unlocked. The averages, the state and the sampled enable sit on the gated
-branch of clk_core. They return to their start values at the stop, while
-the branch is still clocked, and hold them while idle.
+branch of clk_core, so they hold while idle and restart at the next run.
 ``LOCK_EN``, ``LOCK`` and ``LOCK_LOST`` sit with the other registers on the
 ungated branch.
 
