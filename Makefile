@@ -1,7 +1,7 @@
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/bluestem_pcc
 SIGNOFF_CI_CHECKS ?= lock,design,bench
-V12_CI_CHECKS ?= lock,design,bench,mutants,coverage
+V13_CI_CHECKS ?= lock,design,bench,mutants,coverage
 export DESIGN_JSON BUILD_DIR
 
 OPENROAD = openroad -no_splash -threads 8 -exit
@@ -168,14 +168,16 @@ early: $(B)/6_dpl.odb
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-early
 
 # Sign-off checks, the flow to placement and the floorplan tests, stopping at the first failure. The RTL and
-# bench of releases 1.0 and 1.1 are frozen, so their mutants and coverage stand as signed off and only
-# the lock, design and bench run for them; release 1.2's patched RTL and bench get all five.
+# bench of releases 1.0, 1.1 and 1.2 are frozen, so their mutants and coverage stand as signed off and only
+# the lock, design and bench run for them; release 1.3's patched RTL and bench get all five.
 ci:
 	signoff run signoff/bluestem_pcc.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 	$(MAKE) lockmon-src
 	signoff run signoff/bluestem_pcc_lockmon.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci-lockmon
 	$(MAKE) v1_2-src v1_2-kit-views
-	signoff run signoff/bluestem_pcc_v1_2.toml --only $(V12_CI_CHECKS) --out build/signoff-ci-v1_2
+	signoff run signoff/bluestem_pcc_v1_2.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci-v1_2
+	$(MAKE) v1_3-src v1_3-kit-views
+	signoff run signoff/bluestem_pcc_v1_3.toml --only $(V13_CI_CHECKS) --out build/signoff-ci-v1_3
 	$(MAKE) place
 	signoff run signoff/bluestem_pcc.toml --early $(B)/6_dpl.odb --out build/signoff-ci-early
 	$(MAKE) check-floorplan
@@ -221,24 +223,30 @@ OWN_CHECKS_BAD :=
 include $(sort $(wildcard mk/*.mk))
 
 # The whole sign-off from a clean checkout: release 1.0 to GDS and its views, the lock monitor ECO on it
-# (release 1.1) and release 1.2's ECO on that, each with its views; the command on the three
-# configurations side by side, then the own checks on the three databases side by side. Every part runs
-# even after a failure, and any failure fails the target. Three sign-off runs at the machine's full
-# width took more than its 47 GB and the kernel stopped them, so each runs on five cores.
+# (release 1.1), release 1.2's ECO on that and release 1.3's on release 1.2, each with its views; the
+# command on the four configurations two at a time, then the own checks on the four databases two at a
+# time. Every part runs even after a failure, and any failure fails the target. Three sign-off runs at
+# the machine's full width took more than its 47 GB and the kernel stopped them, so each runs on five
+# cores and no more than two run together.
 SIGNOFF_CORES ?= 5
-signoff: gds views lockmon v1_2
+signoff: gds views lockmon v1_2 v1_3
 	@status=0; \
-	signoff run signoff/bluestem_pcc.toml -j $(SIGNOFF_CORES) --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/bluestem_pcc.toml -j $(SIGNOFF_CORES) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
 	signoff run signoff/bluestem_pcc_lockmon.toml -j $(SIGNOFF_CORES) --out build/signoff-lockmon \
-		> build/signoff-lockmon.log 2>&1 & lockmon=$$!; \
-	signoff run signoff/bluestem_pcc_v1_2.toml -j $(SIGNOFF_CORES) --out build/signoff-v1_2 > build/signoff-v1_2.log 2>&1 & v1_2=$$!; \
-	wait $$release || status=1; wait $$lockmon || status=1; wait $$v1_2 || status=1; \
-	tail -3 build/signoff.log build/signoff-lockmon.log build/signoff-v1_2.log; \
-	$(MAKE) -k check-floorplan check-floorplan-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) > build/checks.log 2>&1 & release=$$!; \
-	$(MAKE) -k lockmon-checks > build/checks-lockmon.log 2>&1 & lockmon=$$!; \
-	$(MAKE) -k v1_2-checks > build/checks-v1_2.log 2>&1 & v1_2=$$!; \
-	wait $$release || status=1; wait $$lockmon || status=1; wait $$v1_2 || status=1; \
-	grep -h -e FAIL -e "rejects" -e "Error" build/checks.log build/checks-lockmon.log build/checks-v1_2.log; \
+		> build/signoff-lockmon.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	signoff run signoff/bluestem_pcc_v1_2.toml -j $(SIGNOFF_CORES) --out build/signoff-v1_2 > build/signoff-v1_2.log 2>&1 & first=$$!; \
+	signoff run signoff/bluestem_pcc_v1_3.toml -j $(SIGNOFF_CORES) --out build/signoff-v1_3 > build/signoff-v1_3.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -3 build/signoff.log build/signoff-lockmon.log build/signoff-v1_2.log build/signoff-v1_3.log; \
+	$(MAKE) -k check-floorplan check-floorplan-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) > build/checks.log 2>&1 & first=$$!; \
+	$(MAKE) -k lockmon-checks > build/checks-lockmon.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(MAKE) -k v1_2-checks > build/checks-v1_2.log 2>&1 & first=$$!; \
+	$(MAKE) -k v1_3-checks > build/checks-v1_3.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	grep -h -e FAIL -e "rejects" -e "Error" build/checks.log build/checks-lockmon.log build/checks-v1_2.log \
+		build/checks-v1_3.log; \
 	exit $$status
 
 clean:

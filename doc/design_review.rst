@@ -12,7 +12,8 @@ outline, far-end operating condition), rows E1 to E5 from the review of
 the release 1.1 lock monitor, an ECO on release 1.0's layout, and rows G1 to
 G4 from the review of release 1.2, a timing ECO on release 1.1's layout for
 sign-off on the kit's 0.1.4 cell views, with the lock monitor's new ring
-average.
+average, and rows H1 to H8 from the review of release 1.3, an ECO on release
+1.2's layout that repairs four faults at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +463,67 @@ average.
        core chains of 599 or 600 flip-flops,
        floorplan check clean; scan shift passes through 18 chains of 9,509
        flip-flops (v1_2-5, ``make v1_2-checks``).
+   * - H1
+     - The first text of the ring rule ignored every frame that began before
+       the third edge after the release, which also covers an access that the
+       core took before the reset reached the node, and it said nothing of a
+       frame that the reset interrupts.
+     - high
+     - The rule covers a frame that begins while the node is in reset, up to
+       the third edge after the release. A frame that is passing or being
+       answered when the node enters reset is cut short, and the existing row
+       for an access that the core has taken stands.
+     - Bench run ``ring_reset_frame`` (release 1.3 bench).
+   * - H2
+     - A release that falls in the first edge's capture window is seen one
+       edge later, so "the third edge" is not exact.
+     - medium
+     - The specification names the fourth edge for that case.
+     - Open (no run sweeps the release across the first edge's capture
+       window).
+   * - H3
+     - Under ``rst_core_n`` alone the text does not say which byte of a frame
+       decides between the done and the refused status.
+     - low
+     - Not changed in this release; the node refuses an access whose core
+       reset it sees at any time up to the status byte.
+     - Open.
+   * - H4
+     - ``REF_DELAY`` 16 leaves about two symbols of margin at the first word
+       entered, which a trim transient at 1,000 ppm exceeds, so such a run
+       stops with ``REF_ERR``. The pointer-change check of release 1.2 fails
+       the same way.
+     - medium
+     - Not changed; the stop is the specified outcome. The integration notes
+       advise a delay of at least 24 symbols.
+     - Open (no bench run at 1,000 ppm and a delay of 16).
+   * - H5
+     - The start cycle's pointer change and a run with no measurement before
+       the first trim update leave the trim's start distance undefined.
+     - medium
+     - Not changed in this release (trim behaviour of release 1.0).
+     - Open.
+   * - H6
+     - A ``tx_valid`` gap shorter than about the delay less 16 symbols is
+       never caught, and every later reference symbol is then offset by the
+       gap.
+     - medium
+     - Not changed in this release; flagging every gap is a new function.
+       The interface's rule for ``tx_valid`` stands.
+     - Open.
+   * - H7
+     - A clear of the lock state at the stop alone can be overridden by the
+       update of the slot that completes after it, leaving the state locked
+       into the next run's start cycle.
+     - medium
+     - The state is held unlocked as a level while no run is active, so no
+       later update can set it.
+     - Bench run ``lock_stop_status`` (release 1.3 bench).
+   * - H8
+     - The order of the word pointer's advance and the macro write was not
+       stated.
+     - low
+     - The specification states that ``W`` advances at the tx_clk edge of the
+       write.
+     - None; the RTL's word count advances at the edge at which the macro
+       samples its write enable.

@@ -249,7 +249,10 @@ Bring-up sequence
    the lanes are aligned and the window has filled past the delay.
 5. Use the residual capture (``CAP_CTRL``, ``CAP_ADDR``, ``CAP_DATA``) for the
    firmware delay search, and correct ``REF_DELAY`` while the canceller is
-   idle.
+   idle. A delay of at least 24 symbols is advised: at 16 the reader enters
+   its first words about two symbols inside the distance check's bound, which
+   the trim's first updates can take at a large clock offset, and the run
+   then stops with ``REF_ERR``.
 
 Clearing ``CTRL.ENABLE`` puts the block into idle. The datapath's clock stops
 after the run drains, while the lanes, the ring and the decision buffer keep

@@ -186,9 +186,11 @@ The ring master keeps one access to this block outstanding at a time and sends
 no other frame through the node while a response is due. A frame shorter than
 six bytes is discarded without a response, and bytes beyond the sixth are
 ignored. A request frame that arrives while a response is due is discarded
-without a response. A frame that begins before the third ring_clk edge after
-the release of ``rst_ring_n`` is ignored whole: no access, no response and
-nothing on ``ring_out_*``.
+without a response. A frame that begins while the node is in reset, up to the
+third ring_clk edge after the release of ``rst_ring_n`` (specification,
+Resets), is ignored whole: no access, no response and nothing on
+``ring_out_*``. A frame that is passing or being answered when the node enters
+reset is cut short.
 
 Registers
 ---------

@@ -163,7 +163,8 @@ at address 0, and every later symbol with ``tx_valid`` at the next address,
 modulo 16,384. ``tx_marker`` is ignored after the first. Symbol address ``a``
 lies in macro ``a[13:12]``, row ``a[11:3]``, bits ``4 a[2:0] + 3`` down to
 ``4 a[2:0]``. The writer collects eight symbols and writes the whole word on
-port A when the eighth arrives. The word pointer ``W`` counts complete words
+port A when the eighth arrives. The word pointer ``W`` advances at the tx_clk
+edge of that write and counts complete words
 (11 bits and a wrap bit) and crosses to clk_core as a 12-bit Gray code.
 
 The reader runs on clk_core. It reads one word on port B for every eight
@@ -482,8 +483,9 @@ The error average is ``AE >> 6`` (0 to 4,095), a first-order average over 64
 decisions. The ring average is ``AR >> 8`` (0 to 64, where 48 is a ring share
 of 12/16), a first-order average over 256 decisions. ``AR`` never exceeds
 16,384. At every run start ``AE = 262080``, ``AR = 10240`` (40 << 8) and the
-monitor is unlocked. The state is also reset at every stop, so the monitor is
-unlocked from the cycle after ``STATUS.RUNNING`` falls.
+monitor is unlocked. The state is also held unlocked while no run is active,
+from the cycle after ``STATUS.RUNNING`` falls, so an update of the slot that
+completes after a stop cannot set it.
 
 After each update the state is evaluated on the new averages:
 
@@ -732,9 +734,11 @@ reset reaches every gated register even while idle.
 
 No port accepts a transfer while the logic behind it is in reset. The logic
 behind a port leaves reset at the third edge of the port's clock after the
-reset's release at the pin. Lane samples and transmit symbols at the first two
-edges are discarded, and a ring frame that begins before the third edge is
-ignored whole, without a response. The lane
+reset's release at the pin, or at the fourth where the first edge samples the
+release too late to see it. Lane samples and transmit symbols at the earlier
+edges are discarded, and a ring frame that begins while the ring node is in
+reset, up to that edge, is ignored whole, without a response. A frame that is
+passing or being answered when the node enters reset is cut short. The lane
 writers discard samples, the decision buffer is empty with ``dec_valid`` low,
 and the ring node answers a frame for the registers with the refused status.
 
