@@ -96,14 +96,14 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=nominal,wander,lock_wander +seed=2",
-      "+test=drift,lock_hold +seed=3",
-      "+test=idle,lock_events,lock_enable +seed=4",
+      "+test=drift,lock_hold,ref_slow_tx +seed=3",
+      "+test=idle,lock_events,lock_enable,lock_stop_status +seed=4",
       "+test=resets_lane,lock_resets,lock_levels +seed=5",
       "+test=resets_tx,lock_high +seed=6",
       "+test=resets_core,lock_stop +seed=7",
-      "+test=resets_ring,resets_all,lock_outer +seed=8",
+      "+test=resets_ring,resets_all,lock_outer,ring_reset_frame +seed=8",
       "+test=deskew,deskew_phase +seed=10",
-      "+test=refwin,lock_walk,lock_out +seed=11",
+      "+test=refwin,lock_walk,lock_out,ref_pause +seed=11",
       "+test=ring_capture,saturation +seed=12",
       "+test=start_index,lock_toggle,lock_edges +seed=13"
     ]
