@@ -15,7 +15,7 @@ check-clock-gates-v1_3: $(V13)/9_final.odb
 v1_3-checks: v1_3-src
 	@status=0; \
 	$(MAKE) --no-print-directory -k CLOCK_GATES_BAD_LOG=$(V13)/check-clock-gates-bad.log check-clock-gates-v1_3 \
-		check-clock-gates-bad || status=1; \
+		check-clock-gates-bad v1_3-bench-1_2 v1_3-bench-1_2-bad || status=1; \
 	$(MAKE) --no-print-directory -k $(V13_SETTINGS) check-floorplan-eco check-floorplan-bad \
 		$(OWN_CHECKS) $(OWN_CHECKS_BAD) kit-timing || status=1; \
 	exit $$status
