@@ -177,7 +177,7 @@ puts "v1_3: [llength $removed_names] cells of the changed cones removed, $droppe
 set old_nets [dict create]
 proc net_for {reference} {
     if {[string match port:* $reference]} {
-        set bterm [$::block findBTerm [db_name [string range $reference 5 end]]]
+        set bterm [$::block findBTerm [string range $reference 5 end]]
         if {$bterm eq "NULL"} { error "no port [string range $reference 5 end] in release 1.2" }
         set net [$bterm getNet]
         dict set ::old_nets [$net getName] $net
