@@ -532,5 +532,6 @@ REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 trial-2, after the second pass had added pipeline registers elsewhere. Trial-3
 grew to 80,898 from the pipeline registers and unshared multipliers of the
 timing passes. The count is 2.6 times the planned 31,000 at the smallest
-setting, so the setting stays at 12; the locked size limit (1.5 times 62,000
-logic cells) is still met.
+setting, so the setting stays at 12. Sign-off's size item allows 1.5 times
+the locked 31,000, and the released netlists miss it (81,524 logic cells at
+r27), a miss listed in signoff/pending.
