@@ -79,15 +79,44 @@ $(V13)/9_eco.odb: $(V13)/9_eco.inputs
 	BUILD_DIR=$(V13) INPUT=$(V13)/9_eco_repair OUTPUT=$(V13)/9_eco ROUTED_STATE=$(V13)/9_eco_route.state \
 		$(OPENROAD) flow/v1_2/eco_route.tcl > $(V13)/9_eco.log 2>&1 || (tail -20 $(V13)/9_eco.log; exit 1)
 
+# A second round on the first round's routing and its extraction. After one round the fetch guard's
+# subtraction, whose new cells stretch between the reader and the pointer synchronizer, missed setup by
+# 0.137 ns on the kit's views.
+$(V13)/9_eco.slow.spef $(V13)/9_eco.fast.spef &: flow/extract.tcl $(CONFIG) $(V13)/9_eco.odb
+	DATABASE=$(V13)/9_eco.odb SPEF=$(V13)/9_eco $(OPENROAD) flow/extract.tcl > $(V13)/9_eco.extract.log 2>&1 \
+		|| (tail -20 $(V13)/9_eco.extract.log; exit 1)
+
+$(V13)/9_eco2_size.inputs: flow/v1_2/size.tcl flow/v1_2/repair_common.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) \
+		$(V13)/9_eco.odb $(V13)/9_eco.slow.spef $(V13)/9_eco.fast.spef FORCE
+	$(stamp)
+$(V13)/9_eco2_size.odb: $(V13)/9_eco2_size.inputs
+	BUILD_DIR=$(V13) INPUT=$(V13)/9_eco EXTRACTION=$(V13)/9_eco OUTPUT=$(V13)/9_eco2_size \
+		RELEASED_STATE=$(V13)/9_eco_patch.start $(OPENROAD) flow/v1_2/size.tcl > $(V13)/9_eco2_size.log 2>&1 \
+		|| (tail -20 $(V13)/9_eco2_size.log; exit 1)
+
+$(V13)/9_eco2_repair.inputs: flow/v1_2/repair.tcl flow/v1_2/repair_common.tcl flow/reports.tcl $(CONFIG) $(CONSTRAINTS) \
+		$(V13)/9_eco2_size.odb FORCE
+	$(stamp)
+$(V13)/9_eco2_repair.odb: $(V13)/9_eco2_repair.inputs
+	BUILD_DIR=$(V13) INPUT=$(V13)/9_eco2_size EXTRACTION=$(V13)/9_eco OUTPUT=$(V13)/9_eco2_repair \
+		RELEASED_STATE=$(V13)/9_eco_patch.start $(OPENROAD) flow/v1_2/repair.tcl > $(V13)/9_eco2_repair.log 2>&1 \
+		|| (tail -20 $(V13)/9_eco2_repair.log; exit 1)
+
+$(V13)/9_eco2.inputs: flow/v1_2/eco_route.tcl $(CONFIG) $(V13)/9_eco2_repair.odb FORCE
+	$(stamp)
+$(V13)/9_eco2.odb: $(V13)/9_eco2.inputs
+	BUILD_DIR=$(V13) INPUT=$(V13)/9_eco2_repair OUTPUT=$(V13)/9_eco2 ROUTED_STATE=$(V13)/9_eco.state \
+		$(OPENROAD) flow/v1_2/eco_route.tcl > $(V13)/9_eco2.log 2>&1 || (tail -20 $(V13)/9_eco2.log; exit 1)
+
 .PHONY: v1_3-patch v1_3-eco
 v1_3-patch: $(V13)/9_eco_patch.odb
-v1_3-eco: $(V13)/9_eco.odb
+v1_3-eco: $(V13)/9_eco2.odb
 
 # final database, DEF and netlist
-$(V13)/9_final.inputs: flow/v1_2/final.tcl $(CONFIG) $(V13)/9_eco.odb FORCE
+$(V13)/9_final.inputs: flow/v1_2/final.tcl $(CONFIG) $(V13)/9_eco2.odb FORCE
 	$(stamp)
 $(V13)/9_final.odb: $(V13)/9_final.inputs
-	BUILD_DIR=$(V13) INPUT=$(V13)/9_eco RELEASED_STATE=$(V13)/9_eco_patch.start $(OPENROAD) flow/v1_2/final.tcl \
+	BUILD_DIR=$(V13) INPUT=$(V13)/9_eco2 RELEASED_STATE=$(V13)/9_eco_patch.start $(OPENROAD) flow/v1_2/final.tcl \
 		> $(V13)/9_final.log 2>&1 || (tail -20 $(V13)/9_final.log; exit 1)
 
 $(V13)/9_final.slow.spef $(V13)/9_final.fast.spef &: flow/extract.tcl $(CONFIG) $(V13)/9_final.odb

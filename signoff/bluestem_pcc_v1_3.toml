@@ -90,8 +90,16 @@ reason = "The detector is (im z' re b - re z' im b) >>> 8 with 16-bit parts of z
 [frozen]
 start = "build/$start/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["v1_3.*", "ref_window.fetch_error*"]
-reason = "the cells of the changed cones of the ring parser's frame and discard bits, the run state, the reference error flag and the lock state are removed and their new cones placed in free sites; the fetch guard's flip-flop is a new sink of the core clock tree"
+except = ["v1_3.*", "ref_window.fetch_error*", "_250956_", "_250964_", "_250976_", "_250978_", "_250980_",
+    "_250984_", "_250986_", "_281956_", "_281959_", "_316724_", "_316726_", "_316760_", "_316762_",
+    "_317236_", "_317238_", "_317240_", "_317243_", "_317245_", "v1_2._0859_", "v1_2._0861_", "v1_2._0863_",
+    "v1_2._0865_", "v1_2._0876_", "v1_2._0889_", "v1_2._0893_", "v1_2._0921_", "v1_2._0950_", "v1_2._1261_",
+    "v1_2._1266_", "v1_2._1269_", "v1_2._1372_", "v1_2._1373_", "v1_2._1374_", "v1_2._1375_", "v1_2._1376_",
+    "v1_2._1377_", "v1_2._1378_", "v1_2._1379_", "v1_2._1380_", "v1_2._1381_", "v1_2._1382_", "v1_2._1383_",
+    "v1_2._1384_", "v1_2._1385_", "v1_2._1386_", "v1_2._1387_", "v1_2._1388_", "v1_2._1389_", "v1_2._1390_",
+    "v1_2._1391_", "v1_2._1392_", "v1_2._1394_", "v1_2._1395_", "v1_2._1396_", "v1_2._1397_", "v1_2._1398_",
+    "v1_2._1399_", "v1_2._1400_", "v1_2._1401_"]
+reason = "the 59 cells of release 1.2 that fed only the changed registers (the ring parser's frame and discard bits, the run state, the reference error flag and the lock state) are removed and the new cones placed in free sites; the fetch guard's flip-flop is a new sink of the core clock tree"
 
 # what the ECO may change
 # Bounds set from the dev patch of release 1.3 before the first full run: 403 cells of the new cones and
