@@ -22,7 +22,7 @@ release 1.1's from lockmon-4 (commit c7aa04d) and release 1.0's from r27
 (commit 3adf04d), both rebuilt from an empty build folder at commit e3d250d
 and identical to the byte with the signed-off databases.
 
-![layout of the release 1.2 ECO database, standard cells coloured by unit, the ECO's cells in magenta](doc/layout.png)
+![layout of the release 1.3 ECO database, standard cells coloured by unit, the cells that differ from release 1.2 in magenta](doc/layout.png)
 
 ## Targets and measured figures
 
