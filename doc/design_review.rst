@@ -473,7 +473,12 @@ average, and rows H1 to H8 from the review of release 1.3, an ECO on release
        the third edge after the release. A frame that is passing or being
        answered when the node enters reset is cut short, and the existing row
        for an access that the core has taken stands.
-     - Bench run ``ring_reset_frame`` (release 1.3 bench).
+     - Bench run ``ring_reset_frame``: frames begun at the edges before the
+       release, at the first and second edges after it, for this node and
+       for another, at three release phases, none accessed, answered or
+       passed; frames at the third edge served. It fails on release 1.2's
+       RTL (``make v1_3-bench-1_2``) and passes in sign-off's bench on
+       v1_3-1.
    * - H2
      - A release that falls in the first edge's capture window is seen one
        edge later, so "the third edge" is not exact.
@@ -518,7 +523,10 @@ average, and rows H1 to H8 from the review of release 1.3, an ECO on release
      - medium
      - The state is held unlocked as a level while no run is active, so no
        later update can set it.
-     - Bench run ``lock_stop_status`` (release 1.3 bench).
+     - Bench run ``lock_stop_status``: STATUS reads aimed across twelve run
+       starts after a locked run read ``FAR_LOCK`` 0. It fails on release
+       1.2's RTL (``make v1_3-bench-1_2``) and passes in sign-off's bench on
+       v1_3-1.
    * - H8
      - The order of the word pointer's advance and the macro write was not
        stated.

@@ -526,6 +526,28 @@ otherwise. Records of the runs that decided something are beside this table.
      - none
      - 0 (router)
      - v1_2-eco.rst
+   * - v1_3-1
+     - release 1.3 (5458d55)
+     - ECO in two repair rounds, GDS, views, sign-off, own checks
+     - 82,351 (resynthesized); 473 added, 59 removed, 1 resized, 0 moved against v1_2-5
+     - not read
+     - -10.635 (patched, extracted, kit views); -0.137 (first round, extracted); +0.024 (second round, sized, extracted); +0.024 (final, kit views); +0.254 (final, 0.1.3)
+     - 0 (final, kit views)
+     - +0.036 (fast, shift, final, kit views); +0.060 (fast, final, 0.1.3)
+     - none
+     - 0 (router)
+     - v1_3-eco.rst
+   * - v1_3-2
+     - as v1_3-1, the new register placed by its data cone alone
+     - first repair round, stopped in sizing
+     - as v1_3-1
+     - not read
+     - -9.164 (patched, extracted, kit views)
+     - not read
+     - not read
+     - none
+     - not read
+     - v1_3-eco.rst
 
 REPLICA_TAPS settings tried: 16 taps gave 66,119 cells in trial-1 (replica
 22,357 cells alone), and 12 taps, the smallest accepted, gave 69,420 in
