@@ -90,7 +90,7 @@ reason = "The detector is (im z' re b - re z' im b) >>> 8 with 16-bit parts of z
 [frozen]
 start = "build/$start/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["v1_3.*", "ref_window.fetch_error*", "_250956_", "_250964_", "_250976_", "_250978_", "_250980_",
+except = ["ref_window.fetch_error*", "_250956_", "_250964_", "_250976_", "_250978_", "_250980_",
     "_250984_", "_250986_", "_281956_", "_281959_", "_316724_", "_316726_", "_316760_", "_316762_",
     "_317236_", "_317238_", "_317240_", "_317243_", "_317245_", "v1_2._0859_", "v1_2._0861_", "v1_2._0863_",
     "v1_2._0865_", "v1_2._0876_", "v1_2._0889_", "v1_2._0893_", "v1_2._0921_", "v1_2._0950_", "v1_2._1261_",
