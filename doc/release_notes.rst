@@ -1,6 +1,111 @@
 Release notes
 =============
 
+1.3
+---
+
+Release 1.3 repairs four faults at the ports of release 1.2, as one ECO on
+release 1.2's final database (v1_2-5). Pins, pin places, the outline, the
+clocks, the resets, the port budgets, the register map and the scan ports are
+unchanged, so the integration of release 1.0 holds.
+
+================================== ==================================================
+fault in release 1.2               repair (specification section)
+================================== ==================================================
+a ring frame that begins in the    the parser's frame bit follows ``ring_in_frame``
+first two ring_clk edges after     through the reset and the parser leaves reset
+``rst_ring_n`` is parsed from its  discarding, so such a frame is ignored whole
+middle                             (Resets)
+the reference reader runs past a   the distance is also checked at every word that
+paused transmit writer with no     the reader enters; a failing check sets
+flag                               ``REF_ERR`` and stops the run before the fetched
+                                   word is used (Reference window)
+with tx_clk slightly slow the      the same check, since the fetched word must be
+reader fetches words not yet       complete by the synchronized pointer
+written while ``REF_DIST`` reads
+16 or 17
+``STATUS.FAR_LOCK`` reads the      the lock state is held unlocked while no run is
+previous run's lock in the first   active (Lock monitor)
+cycle of a run
+================================== ==================================================
+
+``REF_DIST`` still reports the distance at the last pointer change, and the
+resampler's trim loop still reads that measurement alone. A run with
+``REF_DELAY`` near its lower bound of 16 can now stop with ``REF_ERR`` where
+release 1.2 went on with words not yet written; the integration notes advise
+a delay of at least 24 symbols.
+
+The ECO is built by ``make v1_3``. The patched RTL is synthesized by the
+frozen script as the equivalence reference, and a second time without fine
+clock gates, from which the fan-in cones of the eight changed registers are
+taken. Release 1.2's cells that fed only those registers (59) are removed,
+the new cones (403 cells) are placed beside the cells that they join, and the
+fetch guard's flip-flop joins the shortest core scan chain (599 or 600
+flip-flops a chain). No clock gate or clock level is added and no released
+cell moves. Release 1.2's routing and repair scripts then run as they stand,
+in two rounds on the kit's 0.1.4 views against the database's own
+extraction. The final run was v1_3-1 (runs/v1_3-eco.rst), built by make in
+the release build folder, in which releases 1.0, 1.1 and 1.2 had been
+rebuilt from an empty folder. The hand-off views of releases 1.1 and 1.2
+came out identical to the byte with their notes below.
+
+On the release 1.3 database the worst setup slack on the kit's views is
++0.024 ns in the func mode and +0.207 ns in the shift mode at the slow
+corner, and the worst hold slack +0.036 ns (shift, fast corner).
+
+.. code-block:: text
+
+   signoff run signoff/bluestem_pcc_v1_3.toml --record (commit e3fa530)
+   SIGNOFF OPEN bluestem_pcc_v1_3 (not signed off): 30 passed; open: size; not applicable: levels, faults, record
+   OPEN  size         1 of 2 items passed (82351 cells, at most 46500; listed in signoff/pending)
+   PASS  slack        30 of 30 items passed (setup +0.024 ns, hold +0.033 ns, kit views 0.1.4)
+   PASS  drc          (0 violations, the kit's extra rules run); PASS  lvs  11 of 11 items passed
+   PASS  equiv        6 of 6 items passed (9512 of 9512 registers' next states)
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        8 of 8 items passed (466 added, 59 removed, 1 resized, 0 moved,
+                      1,289 nets rerouted)
+   make v1_3-checks: clock gates: PASS; floorplan check: clean; clock skew: PASS (0.497 ns);
+   fourstate: PASS; gray bus: PASS; idle power: PASS (9.57%); scan shift: pass, 18 chains,
+   9510 flops; tap latency: PASS; kit timing as above; every failing case rejected;
+   make v1_3-bench-1_2: every repaired fault's test rejects release 1.2's RTL;
+   lock-hold: 6 checked figures miss their limits
+
+Hand-off views of v1_3-1. The LEF and the three Liberty views are committed in
+``views/v1_3/`` and compared by the release 1.3 configuration's ``rebuilt``
+items. The GDS, SPEF, netlist and both SDC views are build products of
+``make v1_3-views`` in ``build/bluestem_pcc_v1_3/views``. The LEF and both SDC
+views are identical to release 1.2's.
+
+============================ ============ ================================================================
+file                         bytes        SHA-256
+============================ ============ ================================================================
+``bluestem_pcc.gds``         110,574,902  069772fca15243e1d1dd14bd6a1b2ce1b61fc9827ac9dc188f4e8dac717057e1
+``bluestem_pcc.v``           12,854,718   4e2255e3e754b9eb5ee9c6dc6806c916e10cd08e4232a9e4048fb7469cc9f77c
+``bluestem_pcc.spef``        99,693,035   1b73718bb42e027f426cdc1daf58190d4296c7f5bece4f3c84224de4971e00a7
+``bluestem_pcc_func.sdc``    47,901       c6aad839280b37525c798c9c52f1101bd97b12e4ffa6bf22324a0ff68788baaa
+``bluestem_pcc_shift.sdc``   51,681       d66cbd00f4e603b55bf6567375f6d16fdc51dfb402eb6bf4c3a5d04412ea25ac
+``bluestem_pcc.lef``         22,061       6c86dc6cf81c02b956671e5ff46fe2185ce0c158a6737c635456c1228e33a320
+``bluestem_pcc_slow.lib``    89,236       2ca26cf8db6f9ddcc77aa4a117ebfff008a820ca4f4f5b72cd6597ee52fb3c80
+``bluestem_pcc_typ.lib``     89,230       0a603b81ffa1b084f99f2bd7a9c39c97ec5e0e47dfabe40811043da9719a2308
+``bluestem_pcc_fast.lib``    89,236       5a9dfa6cb5b6951cfbb6aaaa47c68b0482e7e47c99dddf5b149cda67f32b9b8c
+============================ ============ ================================================================
+
+Known limitations of release 1.3 (design review rows H3 to H6):
+
+- A ``tx_valid`` gap shorter than about the delay less 16 symbols is not
+  caught, and the reference symbols after it are offset by the gap.
+- Which byte of a frame decides the refused status under ``rst_core_n`` alone
+  is not specified.
+- The trim's start distance is undefined in a run whose start cycle is a
+  pointer change with no symbol read, and in a run with no measurement before
+  the first trim update.
+- The limitations of release 1.2 stand: the far end must be
+  frequency-locked to tx_clk, the six walk-out cases of ``make lock-hold``
+  miss their bound, and the equalizer drifts at 9 dB over long runs.
+- Sign-off's size item fails on every release: the synthesized netlists hold
+  81,524 to 82,351 logic cells against at most 46,500, 1.5 times the planned
+  31,000 (``signoff/pending``).
+
 1.2
 ---
 

@@ -50,3 +50,21 @@ bluestem_pcc_v1_2,setup_slack_ns,0.021966
 bluestem_pcc_v1_2,synth_cells,170566
 bluestem_pcc_v1_2,timed_endpoints,38998
 bluestem_pcc_v1_2,wire_length_um,4.30981e+06
+bluestem_pcc_v1_3,bench_lockmon_walk_own_db_lock_en,-9.45
+bluestem_pcc_v1_3,bench_lockmon_walk_own_db_lock_off,-8.66
+bluestem_pcc_v1_3,bench_lockmon_walk_own_db_zero_estimate,-9.7
+bluestem_pcc_v1_3,bench_throughput_msps,58.47
+bluestem_pcc_v1_3,cell_area_um2,1.63042e+06
+bluestem_pcc_v1_3,core_area_um2,3.94425e+06
+bluestem_pcc_v1_3,die_area_um2,4.14536e+06
+bluestem_pcc_v1_3,excepted_endpoints,1556
+bluestem_pcc_v1_3,exceptions,12
+bluestem_pcc_v1_3,hold_slack_ns,0.033349
+bluestem_pcc_v1_3,max_delays_ns,6
+bluestem_pcc_v1_3,multicycles,3
+bluestem_pcc_v1_3,period_ns,8.51
+bluestem_pcc_v1_3,power_mw,90.8297
+bluestem_pcc_v1_3,setup_slack_ns,0.023748
+bluestem_pcc_v1_3,synth_cells,170902
+bluestem_pcc_v1_3,timed_endpoints,39002
+bluestem_pcc_v1_3,wire_length_um,4.35592e+06
