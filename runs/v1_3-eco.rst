@@ -18,17 +18,17 @@ other released cell where it stands. Release 1.2's scripts then route the
 changed nets, extract, size, repair and route again, as they stand
 (``flow/v1_2``), in one repair round.
 
-========================== ===================================================
-changed register           change
-========================== ===================================================
-``ring_node.frame_seen``   follows ``ring_in_frame`` through the reset
-``ring_node.frame_discard`` resets to 1, so the parser leaves reset discarding
-``ref_window.fetch_error`` new: the distance check at each word entered
-``run_ctrl.state``,        the fetch error ends the run (RUN to FINISH)
+============================= ===================================================
+changed register              change
+============================= ===================================================
+``ring_node.frame_seen``      follows ``ring_in_frame`` through the reset
+``ring_node.frame_discard``   resets to 1, so the parser leaves reset discarding
+``ref_window.fetch_error``    new: the distance check at each word entered
+``run_ctrl.state``,           the fetch error ends the run (RUN to FINISH)
 ``run_ctrl.run_active``
-``regs.flags[4]``          ``REF_ERR`` is also set by the fetch error
-``lock_monitor.locked``    held unlocked while no run is active
-========================== ===================================================
+``regs.flags[4]``             ``REF_ERR`` is also set by the fetch error
+``lock_monitor.locked``       held unlocked while no run is active
+============================= ===================================================
 
 The fetch error is left out of the run's start condition, since it can only be
 raised during a run. Putting it into the reference error that the start
