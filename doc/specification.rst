@@ -735,12 +735,15 @@ reset reaches every gated register even while idle.
 No port accepts a transfer while the logic behind it is in reset. The logic
 behind a port leaves reset at the third edge of the port's clock after the
 reset's release at the pin, or at the fourth where the first edge samples the
-release too late to see it. Lane samples and transmit symbols at the earlier
-edges are discarded, and a ring frame that begins while the ring node is in
-reset, up to that edge, is ignored whole, without a response. A frame that is
-passing or being answered when the node enters reset is cut short. The lane
-writers discard samples, the decision buffer is empty with ``dec_valid`` low,
-and the ring node answers a frame for the registers with the refused status.
+release too late to see it. Transmit symbols at the earlier edges are
+discarded. A lane sample is registered at the pins one edge before the writer
+takes it, so the lane writers keep samples from the second edge (the third
+where the release is sampled late). A ring frame that begins while the ring
+node is in reset, up to the edge where the node leaves it, is ignored whole,
+without a response. A frame that is passing or being answered when the node
+enters reset is cut short. In reset, the lane writers discard samples, the
+decision buffer is empty with ``dec_valid`` low, and the ring node answers a
+frame for the registers with the refused status.
 
 Crossings
 ---------
