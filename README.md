@@ -180,13 +180,15 @@ Liberty that the installed OpenROAD flow scripts carry for the kit.
     make signoff     # the four releases from a clean checkout, the signoff command on each, the own checks on each
     make kit-timing B=build/bluestem_pcc_v1_3   # a final database on the kit's 0.1.4 views
 
-The test command of the CI is `make ci`, which `.ci/run` calls. It passed for release 1.2 in 11 minutes 46 seconds in a fresh clone with an empty HOME; release 1.3 adds its five checks, whose bench, coverage and mutants took about 6.5 minutes on four cores here, run apart; `.ci/run` was not run in a fresh clone for release 1.3. The
-frozen RTL and bench of releases 1.0, 1.1 and 1.2 get sign-off's lock, design
-and bench checks there, since their mutants and coverage stand as signed off;
-release 1.3's patched RTL and bench get all five. The layouts, the ECOs, the
-sign-off runs and the own checks run in `make signoff`, outside CI. Each own
-check has a target in `mk/` and a `-bad` target that shows it failing on a bad
-input, and writes under the build folder of the database that it measures.
+The test command of the CI is `make ci`, which `.ci/run` calls. With release
+1.3's five checks it passed in 16 minutes 33 seconds in a fresh clone with an
+empty HOME, at commit 3d1f543. The frozen RTL and bench of releases 1.0, 1.1
+and 1.2 get sign-off's lock, design and bench checks there, since their
+mutants and coverage stand as signed off; release 1.3's patched RTL and bench
+get all five. The layouts, the ECOs, the sign-off runs and the own checks run
+in `make signoff`, outside CI. Each own check has a target in `mk/` and a
+`-bad` target that shows it failing on a bad input, and writes under the build
+folder of the database that it measures.
 
 ## Layout
 
